@@ -78,7 +78,9 @@ scan_out       out  16     Scan chain outputs, one per chain.
 
 In functional operation ``scan_en`` and ``test_mode`` are low. In the RTL
 ``scan_in`` is unread and ``scan_out`` is driven low. The flow connects the
-chains after floorplanning. Chains 0 to 14 hold core_clk flops and chain 15
+chains after floorplanning, so that in the netlist each ``scan_out`` carries
+the last flop of its chain and changes with functional data; its value in
+functional operation is not specified. Chains 0 to 14 hold core_clk flops and chain 15
 holds the cfg_clk flops, and each chain inverts the data from flop to
 flop.
 
