@@ -84,3 +84,18 @@ reason = "registers are word aligned; the byte offset within a word is ignored"
 what   = "unread_input"
 names  = ["s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every writable field lies in bits 6 to 0 of its register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]"]
+reason = "SLVERR and DECERR are logged alike as a write error; EXOKAY does not occur, since no write is exclusive"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awburst[0]", "m_axi_awburst[1]", "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every burst is INCR of 64 B beats and at most 5 beats long (256 B)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only"
