@@ -45,9 +45,9 @@
       "+test=axi +seed=7",
       "+test=latency",
       "+test=csr +seed=9",
-      "+test=reset_core +seed=10",
-      "+test=reset_cfg +seed=11",
-      "+test=reset_both +seed=12"
+      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_cfg +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -720,8 +720,9 @@ def reset_core():
     traffic(builder, domain, base, 10)
     builder.add(idle(20), reset(p.RESET_CORE, core_len=8), wait(20))
 
-    # every cycle of a register write landing in the core
-    for offset in range(6):
+    # every cycle of a register write landing in the core, the pin falling
+    # from four cycles before the accepting edge to five after it
+    for offset in range(-4, 6):
         traffic(builder, domain, base, 30)
         value = 0x1 if offset % 2 == 0 else 0x3
         builder.add(wait(60), reset(p.RESET_CORE, p.TRIGGER_CSR, offset, core_len=8))
@@ -735,7 +736,7 @@ def reset_core():
     builder.add(csr_write(m.CSR_CTRL, 0x3))
 
     # every cycle of a counter clear
-    for offset in range(6):
+    for offset in range(-4, 6):
         traffic(builder, domain, base, 20)
         builder.add(wait(40), reset(p.RESET_CORE, p.TRIGGER_CSR, offset, core_len=8))
         builder.add(csr_write(m.CSR_CNT_CLEAR, 0x0))
@@ -744,7 +745,7 @@ def reset_core():
         builder.counters()
 
     # every cycle of a counter read
-    for offset in range(6):
+    for offset in range(-4, 6):
         traffic(builder, domain, base, 30)
         builder.add(wait(60), reset(p.RESET_CORE, p.TRIGGER_CSR, offset, core_len=8))
         builder.add(csr_read(m.CSR_CNT_WRITES, 0, 0))

@@ -151,7 +151,7 @@ def encode_op(op):
     elif op.code == OP_WAIT:
         word |= field(a["cycles"], 216, 32)
     elif op.code == OP_RESET:
-        word |= field(a["which"], 246, 2) | field(a["trigger"], 244, 2) | field(a["offset"], 232, 8)
+        word |= field(a["which"], 246, 2) | field(a["trigger"], 244, 2) | field(a["offset"] & 0xFF, 232, 8)
         word |= field(a["core_len"], 224, 8) | field(a["cfg_len"], 216, 8)
     elif op.code == OP_FIGURE:
         word |= field(a["warmup"], 216, 32) | field(a["window"], 184, 32) | field(a["minimum"], 168, 16)
@@ -476,7 +476,13 @@ class Runner:
         return 0
 
     def apply_reset(self, position, which):
-        """A reset triggered by a register access lands after that access."""
+        """A reset triggered by a register access lands after that access.
+
+        With a negative offset the core pin falls before the access is
+        accepted. The access then still completes in the cfg_clk domain, and
+        a core reset clears the counters whether or not a clear reaches them
+        first, so the order of the two gives the same registers.
+        """
         if which in (RESET_CORE, RESET_BOTH):
             self.iwb.reset_core()
             self.reset_segment()
@@ -605,8 +611,9 @@ def decode_op(word):
     elif code == OP_WAIT:
         args = dict(cycles=bits(216, 32))
     elif code == OP_RESET:
-        args = dict(which=bits(246, 2), trigger=bits(244, 2), offset=bits(232, 8), core_len=bits(224, 8),
-                    cfg_len=bits(216, 8))
+        offset = bits(232, 8)
+        args = dict(which=bits(246, 2), trigger=bits(244, 2), offset=offset - 256 if offset > 127 else offset,
+                    core_len=bits(224, 8), cfg_len=bits(216, 8))
     elif code == OP_FIGURE:
         args = dict(warmup=bits(216, 32), window=bits(184, 32), minimum=bits(168, 16))
     elif code == OP_TEST_MODE:
