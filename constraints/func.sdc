@@ -21,6 +21,18 @@ set stage_margin [expr {$in_flow ? $::env(STAGE_SETUP_MARGIN) : 0}]
 set_clock_uncertainty -setup [expr {35 + $stage_margin}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The two clocks reach their ports through separate routes from the divider,
+# and the interface allows their edges to differ there by up to 20 ps either
+# way. Paths between them carry that skew on top of the uncertainty above,
+# which an inter-clock value replaces, so the sum is given.
+set port_skew 20
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+  set_clock_uncertainty -setup [expr {35 + $stage_margin + $port_skew}] \
+    -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $port_skew}] \
+    -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -64,7 +64,8 @@ Port           Dir  Width  Function
 =============  ===  =====  ========================================================
 core_clk       in   1      Core clock, 850 MHz.
 cfg_clk        in   1      Control clock, 425 MHz. Its rising edges coincide with
-                           every second rising edge of core_clk.
+                           every second rising edge of core_clk, within 20 ps at
+                           the pins.
 core_rst_n     in   1      Core domain reset, active low. Asserted asynchronously,
                            at least 8 core_clk cycles long.
 cfg_rst_n      in   1      Control domain reset, active low. Asserted
@@ -81,6 +82,15 @@ In functional operation ``scan_en`` and ``test_mode`` are low. In the RTL
 chains after floorplanning. Chains 0 to 14 hold core_clk flops and chain 15
 holds the cfg_clk flops, and each chain inverts the data from flop to
 flop.
+
+``cfg_clk`` is divided from ``core_clk`` outside the block. At the pins,
+each rising edge of ``cfg_clk`` must lie within 20 ps of the rising edge of
+``core_clk`` that it coincides with, early or late, at every corner. The
+block times its paths between the two clocks with this skew added to their
+setup and hold uncertainty. The limit is the on-chip variation of two
+unshared branches of up to 200 ps each at a 5% derate, so the divider is
+placed next to the clock pins and the two branches are balanced at the
+nominal corner.
 
 
 ============

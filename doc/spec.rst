@@ -960,6 +960,16 @@ There are no synchronizers between them. A path between the two domains has
 one core_clk period, because a cfg_clk edge always has a core_clk edge one
 period before and after it.
 
+The divider that makes ``cfg_clk`` is outside the block, so the two clocks
+reach their pins by separate routes. The interface document limits the skew
+between the two pins to 20 ps, early or late, at every corner. The limit is
+the on-chip variation of two unshared branches of up to 200 ps each at the
+5% derate used in sign-off, one branch early and one late. Integration meets
+it by placing the divider next to the clock pins and balancing the two
+branches at the nominal corner. The block cannot see this skew, so the
+constraints add 20 ps to the setup and hold uncertainty of every path
+between the two clocks, in both directions.
+
 Both clock pins are on the north edge near x = 160 um, so that the longest
 route to a register is about equal to the east and to the west. The cfg_clk
 tree is balanced to the insertion delay of the core_clk tree, and the skew
@@ -972,10 +982,11 @@ port registers' arrivals about the mean, which sign-off bounds. The port
 registers are therefore placed by their pins on balanced branches. Macro
 clock pins join the register tree after it is built.
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps. Hold also closes at
-the fast corner. The inputs have 0 ps minimum delay because the neighbours
-abut, so they need hold buffers at the fast corner. About 1,000 hold cells are
-budgeted within the 50,000 cells.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, and 55 ps and 28 ps
+on paths between the two clocks. Hold also closes at the fast corner. The
+inputs have 0 ps minimum delay because the neighbours abut, so they need hold
+buffers at the fast corner. About 1,000 hold cells are budgeted within the
+50,000 cells.
 
 
 ======
@@ -1012,6 +1023,15 @@ at once    Both synchronizer stages are cleared.
            and every flop behind a gate is reset at the same edge.
 =========  ======================================================================
 
+The port reset flop is the only flop whose input changes at an arbitrary
+time, when the pin falls. If the fall comes inside its setup and hold
+window, the flop can settle either way, so the port reset is asserted at
+edge 1 or edge 2 and every later row moves with it. The ready, valid and
+clock-gate enable logic of the links and the logic reset flop take the
+reset from that flop's output on timed paths, so they all see the assertion
+at the same edge. The slack on those paths is the time that the port reset
+flop has to settle.
+
 On release the pin's rising edge passes the two synchronizer stages. When
 the pin rises between edge *m* and edge *m* + 1, the port reset falls at edge
 *m* + 3 and the logic reset at edge *m* + 4, or one edge later each when the
@@ -1032,9 +1052,10 @@ and state flop of a pipeline has its own synchronous reset, so no pipeline
 has to be flushed by clocking it, and data flops without a reset are never
 read without a valid bit. Clock gates are open from edge 3 on, so the gated
 flops need no extra length. The 8 cycles are more than twice those three
-edges. They cover a pin edge that the first synchronizer stage takes one
-edge late, and the partners of the links, which take the same pin. A cfg_clk
-reset of 8 cfg_clk cycles lasts 16 core_clk cycles.
+edges. They cover a pin edge that the block takes one edge late (the port
+reset flop on assertion, the first synchronizer stage on release), and the
+partners of the links, which take the same pin. A cfg_clk reset of 8 cfg_clk
+cycles lasts 16 core_clk cycles.
 
 Flops without reset
 -------------------
