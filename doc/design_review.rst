@@ -107,7 +107,7 @@ each of them. All twelve testbench runs pass.
        link.
      - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``, each
        reset at its minimum length in mid-traffic and in every cycle of a
-       register transfer
+       register transfer, the first one from random flop and memory contents
    * - DR-8
      - Stream entries sit behind a clock gate whose enable is functional
        only. During reset no enable rises, so the entries keep their pending
@@ -145,3 +145,44 @@ each of them. All twelve testbench runs pass.
        hold cells are budgeted within the 50,000 cells.
      - Stage-margin script, clock skew script and hold-cell count of a
        routed run, not yet run.
+   * - DR-11
+     - A reset pin falls just before edge *N*. The synchronizer clears at
+       once, so its output falls at an arbitrary time. In the plan that
+       output feeds the ready and valid flops and the flop that delays the
+       logic reset. The delay flop takes the fall at *N*, but ``ing_ready``,
+       on a longer path, misses it and stays high. The logic is reset at
+       *N* + 1, where a beat is accepted and lost.
+     - high
+     - The synchronizer's output has one load, the port reset flop. The
+       ready, valid and clock-gate enable logic of the links and the logic
+       reset flop take the reset from that flop's output on timed paths, so
+       they all see the assertion at the same edge. Only the port reset flop
+       can settle late, and the slack on its paths is its time to settle. No
+       change was needed.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``, the pin
+       falling at a random point of the period, every ready and valid output
+       low from the edge at which the logic behind it is reset until it
+       leaves reset. STA of the routed design at commit e89d642: the port
+       reset flop is the only load of each synchronizer, and its paths have
+       411 ps of setup slack in core_clk (22 loads) and 2,010 ps in cfg_clk
+       (7 loads) at the slow corner.
+   * - DR-12
+     - ``cfg_clk`` is divided outside the block and enters on its own pin,
+       and only the trees inside the block are balanced. A core_clk to
+       cfg_clk path closes with 5 ps of hold slack. If integration brings
+       ``cfg_clk`` to its pin 30 ps after ``core_clk``, the path fails hold
+       by 17 ps, even with all 8 ps of uncertainty spent on skew. An early
+       ``cfg_clk`` fails the paths the other way. Block sign-off sees both
+       edges at the pins together and passes, and a slower clock does not
+       cure hold.
+     - high
+     - The interface limits the skew between the two clock pins to 20 ps,
+       early or late. The constraints add it to the setup and hold
+       uncertainty of the paths between the two clocks in both directions,
+       55 ps and 28 ps.
+     - STA of commit e89d642 with the new constraints. Placed design: worst
+       hold slack between the clocks falls from 43.0 to 23.0 ps at the fast
+       corner and worst setup slack from 418.5 to 398.5 ps at the slow one.
+       Routed design: 5 of the 32 core_clk to cfg_clk endpoints (the
+       AXI4-Lite read data) fall to -5.1 ps of hold, which the flow's hold
+       repair must close. The cfg_clk to core_clk paths keep 111.9 ps.
