@@ -22,6 +22,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Clock gates open and resets come from the pins
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, so the removal check
+# of the reset synchronizers' asynchronous clear is not a shift-mode path.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
 
 # ----------------------------------------------------------------------------
 # Environment
@@ -49,8 +53,8 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set cfg_edge  [at_mean_arrival cfg_clk]
 
-# core_clk ports, with scan chains 0 to 14 and the core reset
-set core_inputs [get_ports -filter "direction == input" {ing_* iommu_* m_axi_* core_rst_n}]
+# core_clk ports, with scan chains 0 to 14
+set core_inputs [get_ports -filter "direction == input" {ing_* iommu_* m_axi_*}]
 set core_outputs [get_ports -filter "direction == output" {ing_* iommu_* m_axi_*}]
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
@@ -64,8 +68,8 @@ set_output_delay {*}$core_edge -min 0    $core_outputs
 set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0    $core_scan_outputs
 
-# cfg_clk ports, with scan chain 15 and the cfg reset
-set cfg_inputs  [get_ports -filter "direction == input" {s_axil_* cfg_rst_n scan_in[15]}]
+# cfg_clk ports, with scan chain 15
+set cfg_inputs  [get_ports -filter "direction == input" {s_axil_* scan_in[15]}]
 set cfg_outputs [get_ports -filter "direction == output" {s_axil_* scan_out[15]}]
 
 set_input_delay  {*}$cfg_edge -max 4000 $cfg_inputs
