@@ -331,6 +331,38 @@ def inval_offsets():
     builder.write(domain, page << 12, 63)
     builder.write(other, ((base + 5) << 12) + 151 * 64, 63, 8, stride=64)
     builder.add(wait(500), inval(m.SCOPE_DOMAIN, domain), wait(300), knob(p.KNOB_AWREADY_PCT, 100), idle())
+
+    # a write to a held page that waits for a slot: every slot issued, the next B 140 cycles away
+    filler = 0x0727
+    base = builder.page(span=8)
+    for index in range(4):
+        builder.map(filler, base + index)
+    builder.add(knob(p.KNOB_B_LATENCY_MIN, 400), knob(p.KNOB_B_LATENCY_MAX, 400))
+    for offset in range(-1, 6):
+        page = builder.page()
+        builder.map(domain, page)
+        builder.write(domain, page << 12, 63)
+        builder.add(idle())
+        builder.write(filler, base << 12, 63, m.SLOTS, stride=64)
+        builder.map(domain, page)
+        builder.add(inval(m.SCOPE_RANGE, domain, page, 0, sync=True, offset=offset))
+        builder.write(domain, (page << 12) + 0x40, 63, flags=p.FLAG_SYNC)
+        builder.add(wait(300), csr_read(m.CSR_STATUS, m.SLOTS, 0x1FF), idle())
+
+    # the same with the metadata window full: a backlog read back from the macros keeps write-back out
+    builder.add(knob(p.KNOB_B_LATENCY_MIN, 16), knob(p.KNOB_B_LATENCY_MAX, 16))
+    for offset in range(-1, 6):
+        page = builder.page()
+        builder.map(domain, page)
+        builder.write(domain, page << 12, 63)
+        builder.add(idle(), knob(p.KNOB_AWREADY_PCT, 0))
+        builder.write(filler, base << 12, 63, 220, stride=64)
+        builder.add(wait(250), knob(p.KNOB_AWREADY_PCT, 100), wait(40))
+        builder.write(filler, (base + 3) << 12, 63, 4, stride=64)
+        builder.map(domain, page)
+        builder.add(inval(m.SCOPE_RANGE, domain, page, 0, sync=True, offset=offset))
+        builder.write(domain, (page << 12) + 0x40, 63, gap=20, flags=p.FLAG_SYNC)
+        builder.add(idle())
     builder.counters()
     builder.status()
     return builder.ops
