@@ -1,8 +1,9 @@
 #!/bin/sh
 # ============================================================================
-# run_xlat.sh -- build and run the translation unit bench
+# run_xlat.sh -- build and run the translation unit benches
 # ============================================================================
 # Usage: tests/unit/run_xlat.sh [seeds]   (default 4 seeds per profile and size)
+# The directed race bench runs once per size.
 
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,14 +11,17 @@ work=$root/build/xlat_ut
 seeds=${1:-4}
 mkdir -p "$work"
 
-# build at the smallest, default and largest table
+# build both benches at the smallest, default and largest table
 for streams in 8 16 20; do
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -GSTREAMS=$streams \
-    --Mdir "$work/obj_$streams" --top-module xlat_tb -o xlat_tb \
-    "$root/rtl/iwb_pkg.sv" "$root/rtl/iwb_clock_gate.sv" "$root/tests/unit/icg_cell_model.sv" \
-    "$root/rtl/iwb_xlat_link.sv" "$root/rtl/iwb_stream_table.sv" \
-    "$root/tests/unit/xlat_tb.sv" > "$work/build_$streams.log" 2>&1 || { tail -30 "$work/build_$streams.log"; exit 1; }
+  for bench in xlat_tb xlat_race_tb; do
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --x-initial unique --x-assign unique -GSTREAMS=$streams \
+      --Mdir "$work/${bench}_$streams" --top-module $bench -o $bench \
+      "$root/rtl/iwb_pkg.sv" "$root/rtl/iwb_clock_gate.sv" "$root/tests/unit/icg_cell_model.sv" \
+      "$root/rtl/iwb_xlat_link.sv" "$root/rtl/iwb_stream_table.sv" \
+      "$root/tests/unit/$bench.sv" > "$work/build_${bench}_$streams.log" 2>&1 \
+      || { tail -30 "$work/build_${bench}_$streams.log"; exit 1; }
+  done
 done
 
 # traffic profiles
@@ -35,8 +39,14 @@ cat > "$work/profiles.txt" <<PROFILES
 +large=1 +latency=60 +change_rate=300 +kill_rate=0 +streams=8 +same=70 +next=25 +resolve=100
 PROFILES
 
-# runs from a random start state, four at a time
+# directed races of responses against kills and replacement, faults with waiting writes
 rm -f "$work"/run_*.log
+for streams in 8 16 20; do
+  "$work/xlat_race_tb_$streams/xlat_race_tb" +verilator+rand+reset+2 +verilator+seed+$streams \
+    > "$work/run_race_$streams.log" 2>&1 || true
+done
+
+# runs from a random start state, four at a time
 for streams in 8 16 20; do
   for seed in $(seq 1 "$seeds"); do
     number=0
@@ -46,7 +56,7 @@ for streams in 8 16 20; do
     done < "$work/profiles.txt"
   done
 done | xargs -P 4 -L 1 sh -c \
-  'streams=$0; seed=$1; number=$2; shift 3; "'"$work"'/obj_$streams/xlat_tb" +seed=$seed "$@" +verilator+rand+reset+2 +verilator+seed+$seed > "'"$work"'/run_${streams}_${seed}_${number}.log" 2>&1 || true'
+  'streams=$0; seed=$1; number=$2; shift 3; "'"$work"'/xlat_tb_$streams/xlat_tb" +seed=$seed "$@" +verilator+rand+reset+2 +verilator+seed+$seed > "'"$work"'/run_${streams}_${seed}_${number}.log" 2>&1 || true'
 
 # summary
 total=$(ls "$work"/run_*.log | wc -l)
