@@ -152,6 +152,58 @@ class Stream(unittest.TestCase):
         self.assertEqual(table.response(tag, *answer), "faulted")
         self.assertEqual(table.resolve(record), ("fault",))
 
+    def test_response_overtaken_by_kill_is_stale(self):
+        pages = m.PageTable()
+        pages.map(1, 0x100, m.SIZE_4K, 0x900)
+        table = m.StreamTable(2)
+        waiting = table.lookup(1, 0x100, False, counters())
+        record, tag, answer = self.respond(table, pages)
+        pages.map(1, 0x100, m.SIZE_4K, 0x955)
+        table.kill(m.SCOPE_RANGE, 1, 0x100, 0)
+        self.assertEqual(table.response(tag, *answer), "stale")
+        again, tag, answer = self.respond(table, pages)
+        self.assertIs(again, record)
+        self.assertEqual(table.response(tag, *answer), "valid")
+        self.assertEqual(table.resolve(waiting[1]), ("valid", 0x955, m.SIZE_4K))
+
+    def test_faulted_record_kept_for_its_writes(self):
+        pages = m.PageTable()
+        table = m.StreamTable(2)
+        count = counters()
+        first = table.lookup(1, 0x100, True, count)
+        second = table.lookup(1, 0x100, True, count)
+        self.assertIs(second[1], first[1])
+        _, tag, answer = self.respond(table, pages)
+        self.assertEqual(table.response(tag, *answer), "faulted")
+
+        # the driver maps the page with no invalidation; a later write uses another record
+        pages.map(1, 0x100, m.SIZE_4K, 0x900)
+        third = table.lookup(1, 0x100, True, count)
+        self.assertEqual(third[0], "pending")
+        self.assertIsNot(third[1], first[1])
+        _, tag, answer = self.respond(table, pages)
+        table.response(tag, *answer)
+        self.assertEqual(table.resolve(first[1]), ("fault",))
+        self.assertEqual(first[1].state, m.FAULTED)
+        self.assertEqual(table.resolve(first[1]), ("fault",))
+        self.assertEqual(first[1].state, m.EMPTY)
+        self.assertEqual(table.resolve(third[1]), ("valid", 0x900, m.SIZE_4K))
+
+    def test_faulted_record_holds_its_entry(self):
+        pages = m.PageTable()
+        table = m.StreamTable(1)
+        count = counters()
+        first = table.lookup(1, 0x100, True, count)
+        _, tag, answer = self.respond(table, pages)
+        table.response(tag, *answer)
+        pages.map(1, 0x100, m.SIZE_4K, 0x900)
+        self.assertEqual(table.lookup(1, 0x100, True, count), ("retry",))
+        self.assertEqual(table.resolve(first[1]), ("fault",))
+        again = table.lookup(1, 0x100, True, count)
+        _, tag, answer = self.respond(table, pages)
+        table.response(tag, *answer)
+        self.assertEqual(table.resolve(again[1]), ("valid", 0x900, m.SIZE_4K))
+
     def test_reserved_size_is_fault(self):
         pages = m.PageTable()
         pages.map(1, 0x100, 3, 0x900)
@@ -218,6 +270,37 @@ class Ordering(unittest.TestCase):
         self.iwb.issue()
         self.iwb.drain()
         self.assertIs(self.iwb.completion(), inval)
+
+    def test_write_waiting_for_room_sees_invalidation(self):
+        for page in range(4):
+            self.pages.map(2, 0x200 + page, m.SIZE_4K, 0x700 + page)
+        self.iwb.write(1, 0x100000, 63, 1)
+        self.serve()
+        self.iwb.issue()
+        self.iwb.drain()
+
+        # every slot issued and waiting for B, none on page 0x100
+        for index in range(m.SLOTS):
+            self.iwb.write(2, 0x200000 + 64 * index, 63, 10 + index)
+            self.serve()
+        while self.iwb.issue() is not None:
+            pass
+        self.assertFalse(self.iwb.room())
+
+        # the page is remapped and invalidated while the next write waits for room
+        self.pages.map(1, 0x100, m.SIZE_4K, 0x955)
+        inval = self.iwb.invalidate(0, m.SCOPE_RANGE, 1, 0x100, 0)
+        for _ in range(m.SLOTS // 2):
+            self.iwb.scan()
+        self.assertIs(self.iwb.completion(), inval)
+        self.iwb.drain()
+        self.assertTrue(self.iwb.room())
+        slot = self.iwb.write(1, 0x100040, 63, 2)
+        self.assertEqual(slot.epoch, inval.number)
+        self.assertIsNotNone(slot.record)
+        self.serve()
+        write = self.iwb.issue()
+        self.assertEqual(write.address, 0x955040)
 
     def test_fault_dropped_and_logged(self):
         self.iwb.write(1, 0x100000, 63, 1)
