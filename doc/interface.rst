@@ -659,6 +659,20 @@ same pages are both completed after the older matching writes of each. Their
 scans run in acceptance order, but completions may leave in any order. A
 fifth invalidation waits with ``iommu_inv_ready`` low.
 
+Translation faults and later writes
+-----------------------------------
+
+A fault on a demand request drops every write that waits on that request. A
+write waits on it when its lookup finds the request outstanding, which
+includes a lookup in the first cycle after the fault's transfer on
+``iommu_trsp``. A write whose lookup is in the second cycle after that
+transfer or later is not affected by the fault. It sends a new demand
+request, or waits on one sent after the fault, and is issued when that
+request is answered with a translation. The driver may therefore map a page
+after a fault without an invalidation. Such a write's lookup is refused, and
+repeated, while every stream entry has waiting writes, including the entry
+of the faulted writes until they have been dropped.
+
 Replaced stream entries and late responses
 ------------------------------------------
 

@@ -346,6 +346,14 @@ are occupied and the three window entries that the next three allocations
 take each hold a slot that is issued or written back. Ingress otherwise
 waits.
 
+A write therefore waits for its slot and window entry before its lookup,
+never between its lookup and its allocation, and its lines were taken when
+its beats were accepted (section `Data buffer`_). An invalidation accepted
+while a write waits for room is seen by that write's lookup, which samples
+the new epoch and cannot hit a killed record. If a write could be looked up
+and then wait for room, its allocation could come after the completion of an
+invalidation accepted in the meantime, with no mark and the killed frame.
+
 A check two allocations ahead is not enough. A third allocation would then
 overwrite a window entry whose slot is not yet written back, and that slot
 would later be read from the macros as a zero or stale entry.
@@ -525,9 +533,13 @@ record has its send bit set again, so its request is sent again with a new
 tag, which is not stale.
 
 A response taken at the port in cycle *F* reaches its record in *F* + 1 and
-is seen by lookups from *F* + 2. On a stale tag it is dropped and the tag is
-freed. A response delivered to a record in its kill cycle is overridden by
-the kill. A response delivered in the cycle after, before its tag is marked,
+is seen by lookups from *F* + 2. There is no register between the check of a
+response and the write of its record. In *F* + 1 the link reads the tag's
+stale bit and the stream table reads the record's state and send bit, and
+the record is written at the end of that cycle. On a stale tag the response
+is dropped and the tag is freed. A response delivered to a record in the
+cycle of its kill, replacement or release by a switch is overridden by that
+change. A response delivered in the cycle after, before its tag is marked,
 finds the record waiting to send a new request or no longer PENDING, and is
 ignored. A response on a tag that is not busy is ignored.
 
@@ -561,6 +573,15 @@ waiting on a prefetch, the request is sent again as a demand request. With
 slots waiting on a demand request, the record becomes FAULTED. Each waiting
 slot is then dropped at the issue pointer, counted in ``CNT_FAULTS``, logged
 with cause 1 and drained in order.
+
+The waiting slots hold only the record index, so the fault stays in the
+record until the last of them has been resolved. A FAULTED record keeps its
+page and domain for the error log, is never hit, and keeps its entry from
+being replaced. A lookup in the cycle in which the fault reaches the record
+still waits on it, and its write is dropped with the others. A lookup from
+the next cycle on misses, so a write to a page that the driver has mapped in
+the meantime takes another entry and a new request, or is refused while no
+entry is free.
 
 Resolution of waiting slots
 ---------------------------
