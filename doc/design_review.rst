@@ -145,3 +145,73 @@ each of them. All twelve testbench runs pass.
        hold cells are budgeted within the 50,000 cells.
      - Stage-margin script, clock skew script and hold-cell count of a
        routed run, not yet run.
+
+
+=============
+Later reading
+=============
+
+A later reading of the architecture against the design found the three cases
+below. The design already avoided each of them, so no change was made. The
+specification now states the rule that each case depends on, and a directed
+test covers it. The last column names the run of the top-level testbench or
+the unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-11
+     - Every slot is issued and waits for B, the next B 200 cycles away, and
+       none is on page P. Write W to P hits its VALID record, takes frame X
+       and then waits for a slot. An invalidation of P is accepted in the
+       next cycle, kills the record and copies the occupied-slot vector,
+       which has no bit for W. The scan clears every mark, the completion
+       leaves and software reuses the page. W is then allocated and issued
+       with X, too late for its mark. A full metadata window gives the same
+       wait.
+     - high
+     - None needed. Ingress starts a lookup only while ``alloc_room`` shows a
+       slot and a window entry for it, and the write's lines were taken when
+       its beats were accepted. The allocation therefore follows the lookup
+       by exactly one cycle, and a write that waits for room waits before its
+       lookup, which then sees the kill and the new epoch.
+     - ``test=inval_offsets``, a write to P waiting for room with every slot
+       issued and with the window full, the invalidation at every offset
+       from -1 to 5 cycles from its first beat
+   * - DR-12
+     - A response that has passed the link's stale check is pipelined to the
+       stream table. In cycle 0 the check passes for tag 5, in cycle 1 an
+       invalidation kills the PENDING record and marks tag 5 stale, and in
+       cycle 2 the response fills the record with the old frame. Later
+       writes hit the revoked frame without marks. A replacement in cycle 1
+       gives the new page the old page's frame.
+     - high
+     - None needed. The response goes from the link's input register to its
+       record in one cycle, and the tag's stale bit and the record's state
+       and send bit are read in the cycle in which the record is written. A
+       kill, replacement or switch in that cycle overrides the response. One
+       in the cycle before leaves the record not PENDING or waiting to send
+       a new request, and the tag is marked stale from the next cycle.
+     - Translation race bench (``tests/unit/xlat_race_tb.sv``), kill and
+       replacement in every cycle from before the IOMMU takes the request to
+       8 cycles after its response reaches the stream table
+   * - DR-13
+     - Writes W1 and W2 wait on record 3, whose demand request faults, and
+       the record is left empty because no fault is kept. Software maps the
+       page, W3 to it misses and requests it again in record 3, and W1 and
+       W2 are issued with W3's frame although their request faulted.
+       Without W3 they find an empty record, and egress waits for ever.
+     - high
+     - None needed. A demand fault with waiting slots makes the record
+       FAULTED. It is never hit, keeps its page and domain, keeps its entry
+       from being replaced and is freed when its waiting count is zero. W3
+       misses and takes another entry, or is refused while none is free.
+     - Translation race bench, two waiting writes and a third at every
+       offset from -3 to 3 cycles from the fault, the page mapped or not,
+       after a prefetch, and with every other entry held
