@@ -753,6 +753,9 @@ module xlat_race_tb #(
       step_to(delivery + offset);
       earlier = waiters.size();
       lookup(1, page);
+      if (crowded && offset >= 1 && u_table.candidate != '0) begin
+        fail($sformatf("%s: free entries %b, expected none", name, u_table.candidate));
+      end
     end
     step_to(delivery + (offset > 0 && offset != NO_THIRD ? offset : 0) + 3);
 
