@@ -56,7 +56,28 @@ class Builder:
         return self.random.getrandbits(32)
 
     def write(self, domain, addr, length, count=1, stride=None, gap=0, flags=0, bresp=0):
-        self.add(writes(domain, addr, length, count, stride, self.seed(), gap, flags, bresp))
+        """Writes of the contiguous bytes addr to addr + length."""
+        if stride is None:
+            stride = 256 if length >= 64 else 64
+        self.add(writes(domain, m.header(addr, length), count, stride, self.seed(), gap, flags, bresp))
+
+    def tlp(self, domain, dw_addr, dw_len, first_be, last_be, count=1, stride=None, flags=0, bresp=0):
+        """Writes of one header as given, byte enables included."""
+        header = m.Header(dw_addr, dw_len, first_be, last_be)
+        self.add(writes(domain, header, count, stride, self.seed(), 0, flags, bresp))
+
+    def random_write(self, domain, addr, length, bresp=0):
+        """Mostly the bytes addr to addr + length; else a one-DW write with any enables (zero-length
+        included), or a two-DW write aligned to 8 B with any nonzero enables, at the same DW."""
+        kind = self.random.randrange(8)
+        dw_addr = addr >> 2
+        if kind == 0:
+            self.tlp(domain, dw_addr, 0, self.random.randrange(16), 0, bresp=bresp)
+        elif kind == 1:
+            qword = dw_addr & ~1
+            self.tlp(domain, qword, 1, self.random.randrange(1, 16), self.random.randrange(1, 16), bresp=bresp)
+        else:
+            self.write(domain, addr, length, bresp=bresp)
 
     def allocations(self):
         """Writes since the last core reset, which is the head slot modulo 256."""
@@ -81,8 +102,8 @@ class Builder:
 
 
 def clipped_length(addr, length):
-    """Length that keeps a write inside its 4 KiB page."""
-    return min(length, 0xFFF - (addr & 0xFFF))
+    """Length that keeps a write inside its 4 KiB page and within 64 DW."""
+    return min(length, 0xFFF - (addr & 0xFFF), 255 - (addr & 3))
 
 
 def default_knobs(builder, b_latency=(16, 16), xlat=(8, 24)):
@@ -156,7 +177,7 @@ def translate():
                 builder.map(stream["domain"], region, size)
                 stream["mapped"].add(region)
             length = clipped_length(addr, builder.random.choice([63, 255, builder.random.randrange(256)]))
-            builder.write(stream["domain"], addr, length)
+            builder.random_write(stream["domain"], addr, length)
             stream["addr"] = addr + length + 1 + builder.random.choice([0, 0, 0, 64, 1024])
 
     builder.add(idle())
@@ -274,7 +295,7 @@ def faults():
         else:
             target = mapped + builder.random.randrange(10)
         addr = (target << 12) + 64 * builder.random.randrange(60)
-        builder.write(domain, addr, clipped_length(addr, builder.random.choice([0, 63, 200, 255])))
+        builder.random_write(domain, addr, clipped_length(addr, builder.random.choice([0, 63, 200, 255])))
     builder.add(idle())
     builder.counters()
     builder.status()
@@ -431,7 +452,7 @@ def inval_mix():
             offset = builder.random.randrange(16)
             page = stream["page"] + offset
             addr = (page << 12) + 64 * builder.random.randrange(60)
-            builder.write(stream["domain"], addr, clipped_length(addr, builder.random.randrange(256)))
+            builder.random_write(stream["domain"], addr, clipped_length(addr, builder.random.randrange(256)))
             if turn % 10 == 9:
                 victim = builder.random.choice(streams)
                 key = (victim["domain"], victim["region"])
@@ -458,9 +479,75 @@ def inval_mix():
 # AXI4 backpressure, gaps and error responses
 # ----------------------------------------------------------------------------
 
+def sparse_writes(builder):
+    """Byte enables: sparse one-DW and two-DW writes, zero-length writes, and headers outside the rules."""
+    domain = 0x0D0D
+    page = builder.page()
+    builder.map(domain, page)
+    base = page << 10
+
+    # one DW at the page base with enables 0101: bytes 0 and 2 only
+    builder.tlp(domain, base, 0, 0b0101, 0)
+    builder.add(idle())
+
+    # zero-length write: one beat, every strobe low
+    builder.tlp(domain, base + 1, 0, 0b0000, 0)
+    builder.add(idle())
+
+    # every first-DW pattern of a one-DW write, over the DW lanes of a beat
+    for enables in range(16):
+        builder.tlp(domain, base + 16 + enables * 5 % 16 + 16 * (enables % 3), 0, enables, 0)
+
+    # two-DW writes aligned to 8 B with sparse enables, in every QW lane
+    patterns = [(0b1001, 0b0110), (0b0001, 0b1000), (0b1010, 0b0101), (0b0100, 0b0010), (0b1111, 0b0001),
+                (0b1000, 0b1111), (0b0110, 0b1001), (0b0011, 0b1100)]
+    for lane, (first_be, last_be) in enumerate(patterns):
+        builder.tlp(domain, base + 64 + 2 * lane, 1, first_be, last_be)
+        builder.tlp(domain, base + 96 + 14 - 2 * lane, 1, last_be, first_be)
+
+    # contiguous writes with partial first and last DW, across beats
+    builder.tlp(domain, base + 128 + 15, 1, 0b1110, 0b0011)
+    builder.tlp(domain, base + 160 + 3, 20, 0b1000, 0b0001)
+    builder.tlp(domain, base + 256 + 5, 63, 0b1100, 0b0111)
+    builder.tlp(domain, base + 384 + 1, 0, 0b0110, 0)
+    builder.add(idle())
+
+    # zero-length and sparse writes at full rate
+    builder.tlp(domain, base + 448, 0, 0b0000, 0, count=24, stride=4)
+    builder.tlp(domain, base + 480, 1, 0b0101, 0b1010, count=16, stride=8)
+    builder.add(idle())
+
+    # a zero-length write keeps its place: an invalidation of its page completes after its B
+    builder.add(knob(p.KNOB_AWREADY_PCT, 0))
+    builder.tlp(domain, base + 2, 0, 0b0000, 0)
+    builder.tlp(domain, base + 3, 0, 0b1000, 0)
+    builder.add(wait(60))
+    builder.map(domain, page)
+    builder.add(inval(m.SCOPE_RANGE, domain, page, 0))
+    builder.tlp(domain, base + 4, 0, 0b0000, 0)
+    builder.add(wait(200), knob(p.KNOB_AWREADY_PCT, 100), idle())
+
+    # a zero-length write to an unmapped page is dropped, counted and logged
+    hole = builder.page()
+    builder.tlp(domain, hole << 10, 0, 0b0000, 0)
+    builder.add(idle())
+    builder.counters()
+    builder.log()
+    builder.add(csr_write(m.CSR_ERR_STATUS, 0x1))
+
+    # headers outside the PCIe rules take the strobes that their enables give
+    builder.tlp(domain, base + 512, 2, 0b0000, 0b1111)
+    builder.tlp(domain, base + 528, 3, 0b0101, 0b1010)
+    builder.tlp(domain, base + 544, 0, 0b0011, 0b1100)
+    builder.tlp(domain, base + 561, 1, 0b1111, 0b0000)
+    builder.add(idle())
+    builder.counters()
+
+
 def axi():
     builder = Builder("axi")
     default_knobs(builder, b_latency=(1, 400), xlat=(10, 40))
+    sparse_writes(builder)
     builder.add(knob(p.KNOB_AWREADY_PCT, 40), knob(p.KNOB_WREADY_PCT, 50),
                 knob(p.KNOB_SOP_GAP_PCT, 30), knob(p.KNOB_BEAT_GAP_PCT, 40))
     domains = [0x0D01, 0x0D02, 0x0D03]
@@ -480,7 +567,7 @@ def axi():
             bresp = builder.random.choice([m.RESP_SLVERR, m.RESP_DECERR])
         if turn in (60, 61):
             bresp = 1
-        builder.write(domain, addr, length, bresp=bresp)
+        builder.random_write(domain, addr, length, bresp=bresp)
         if turn == 400:
             builder.add(knob(p.KNOB_AWREADY_PCT, 90), knob(p.KNOB_WREADY_PCT, 20))
         if turn == 800:
@@ -525,6 +612,16 @@ def latency():
         builder.write(domain, target << 12, 63)
         builder.add(idle(20))
         builder.write(domain, (target << 12) + offset, length, flags=p.FLAG_LATENCY)
+        builder.add(idle(20))
+
+    # a zero-length write and a sparse two-DW write
+    page = builder.page()
+    builder.map(domain, page)
+    builder.write(domain, page << 12, 63)
+    builder.add(idle(20))
+    for dw_offset, dw_len, first_be in ((0x91, 0, 0b0000), (0x9C, 1, 0b1001)):
+        builder.tlp(domain, (page << 10) + dw_offset, dw_len, first_be, 0b0110 if dw_len else 0,
+                    flags=p.FLAG_LATENCY)
         builder.add(idle(20))
     builder.counters()
     return builder.ops
@@ -682,7 +779,7 @@ def registers():
 def traffic(builder, domain, base, count, pages=16):
     for _ in range(count):
         addr = ((base + builder.random.randrange(pages)) << 12) + 64 * builder.random.randrange(64)
-        builder.write(domain, addr, clipped_length(addr, builder.random.randrange(256)))
+        builder.random_write(domain, addr, clipped_length(addr, builder.random.randrange(256)))
 
 
 def mapped_region(builder, domain, pages=16):

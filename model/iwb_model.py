@@ -60,22 +60,67 @@ COUNTER_OFFSETS = dict(zip(COUNTER_NAMES, range(CSR_CNT_WRITES, CSR_CNT_BERRORS 
 # Framing, strobes and data
 # ----------------------------------------------------------------------------
 
-def beat_count(addr, length):
-    return (((addr & 63) + length) >> 6) + 1
+MAX_DWORDS = 64
 
 
-def strobes(addr, length):
-    """Byte strobes of every beat of a write, lane b = bit b."""
-    first = addr & 63
-    last = first + length
-    result = []
-    for beat in range(beat_count(addr, length)):
-        mask = 0
-        for lane in range(64):
-            position = beat * 64 + lane
-            if first <= position <= last:
-                mask |= 1 << lane
-        result.append(mask)
+@dataclass(frozen=True)
+class Header:
+    """Ingress header in PCIe terms: DW address (IOVA[56:2]), DW count minus one, byte enables."""
+    dw_addr: int
+    dw_len: int
+    first_be: int
+    last_be: int
+
+    @property
+    def iova(self):
+        """Byte address of the first DW."""
+        return self.dw_addr << 2
+
+
+def header(addr, length):
+    """Header of the contiguous bytes addr to addr + length, as a PCIe requester forms it."""
+    last = addr + length
+    dw_len = (last >> 2) - (addr >> 2)
+    assert 0 <= dw_len < MAX_DWORDS, (addr, length)
+    first_be = (0xF << (addr & 3)) & 0xF
+    last_be = 0xF >> (3 - (last & 3))
+    if dw_len == 0:
+        return Header(addr >> 2, 0, first_be & last_be, 0)
+    return Header(addr >> 2, dw_len, first_be, last_be)
+
+
+def contiguous(enables):
+    """One run of set bits, or none."""
+    low = enables & -enables
+    return (enables + low) & enables == 0
+
+
+def header_legal(write):
+    """PCIe byte-enable rules of a memory write."""
+    if write.dw_len == 0:
+        return write.last_be == 0
+    if write.first_be == 0 or write.last_be == 0:
+        return False
+    if write.dw_len == 1 and write.dw_addr % 2 == 0:
+        return True
+    return contiguous(write.first_be | 0x10) and contiguous(write.last_be) and write.last_be & 1 == 1
+
+
+def beat_count(dw_addr, dw_len):
+    return (((dw_addr & 15) + dw_len) >> 4) + 1
+
+
+def strobes(write):
+    """Byte strobes of every beat, lane b = bit b: first_be on the first DW, last_be on the last DW of
+    a write of two or more DW, all four bytes of every DW between. Headers outside the PCIe rules
+    take the same rule."""
+    enables = [0xF] * (write.dw_len + 1)
+    enables[-1] = write.last_be
+    enables[0] = write.first_be
+    result = [0] * beat_count(write.dw_addr, write.dw_len)
+    for index, enable in enumerate(enables):
+        position = (write.dw_addr & 15) + index
+        result[position >> 4] |= enable << (4 * (position & 15))
     return result
 
 
@@ -92,8 +137,9 @@ def data_byte(seed, index):
     return (word >> (8 * (index & 7))) & 0xFF
 
 
-def payload(seed, length):
-    return bytes(data_byte(seed, index) for index in range(length + 1))
+def payload(seed, dw_len):
+    """Bytes of every DW of a write, from its first DW."""
+    return bytes(data_byte(seed, index) for index in range(4 * (dw_len + 1)))
 
 
 def page_base(page, size):
@@ -395,8 +441,7 @@ class Slot:
     seq: int
     epoch: int
     domain: int
-    iova: int
-    length: int
+    header: Header
     seed: int
     tag_page: int
     tag_size: int
@@ -483,17 +528,17 @@ class Iwb:
     def room(self):
         return self.enabled and len(self.slots) < SLOTS
 
-    def write(self, domain, iova, length, seed):
-        """Lookup and allocation of one write; None when the lookup is refused."""
-        page = (iova >> 12) & PAGE_MASK
+    def write(self, domain, write, seed):
+        """Lookup and allocation of one write (a Header); None when the lookup is refused."""
+        page = (write.iova >> 12) & PAGE_MASK
         epoch = self.epoch
         result = self.table.lookup(domain, page, self.prefetch_enable, self.counters)
         if result[0] == "retry":
             return None
 
         self.counters["writes"] += 1
-        self.counters["beats"] += beat_count(iova, length)
-        slot = Slot(self.allocations & SEQ_MASK, epoch, domain, iova, length, seed, page, SIZE_PENDING)
+        self.counters["beats"] += beat_count(write.dw_addr, write.dw_len)
+        slot = Slot(self.allocations & SEQ_MASK, epoch, domain, write, seed, page, SIZE_PENDING)
         self.allocations += 1
         if result[0] == "hit":
             slot.frame = result[1]
@@ -575,10 +620,10 @@ class Iwb:
                 slot.frame = physical_address(result[1], result[2], slot.tag_page << 12) >> 12
                 slot.size = result[2]
             slot.issued = True
-            slot.address = (slot.frame << 12) | (slot.iova & 0xFFF)
-            return AxiWrite(slot.address, beat_count(slot.iova, slot.length) - 1, slot.epoch, slot.seq,
-                            strobes(slot.iova, slot.length), payload(slot.seed, slot.length),
-                            slot.seed, slot.domain, slot.iova, slot.size)
+            slot.address = (slot.frame << 12) | (slot.header.iova & 0xFFF)
+            return AxiWrite(slot.address, beat_count(slot.header.dw_addr, slot.header.dw_len) - 1, slot.epoch,
+                            slot.seq, strobes(slot.header), payload(slot.seed, slot.header.dw_len),
+                            slot.seed, slot.domain, slot.header.iova, slot.size)
         return None
 
     def drain(self, response=RESP_OKAY):

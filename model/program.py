@@ -76,10 +76,13 @@ class Op:
         return self.args.get(key, default)
 
 
-def writes(domain, addr, length, count=1, stride=None, seed=0, gap=0, flags=0, bresp=0):
+def writes(domain, write, count=1, stride=None, seed=0, gap=0, flags=0, bresp=0):
+    """`count` writes of the header `write` (m.Header), `stride` bytes apart (a multiple of 4)."""
     if stride is None:
-        stride = 256 if length >= 64 else 64
-    return Op(OP_WRITES, dict(count=count, domain=domain, addr=addr, stride=stride, len=length,
+        stride = 256 if write.dw_len >= 16 else 64
+    assert stride % 4 == 0 or count == 1, stride
+    return Op(OP_WRITES, dict(count=count, domain=domain, dw_addr=write.dw_addr, stride=stride,
+                              dw_len=write.dw_len, first_be=write.first_be, last_be=write.last_be,
                               seed=seed, gap=gap, flags=flags, bresp=bresp))
 
 
@@ -129,9 +132,10 @@ def encode_op(op):
     a = op.args
     word = field(op.code, 248, 8)
     if op.code == OP_WRITES:
-        word |= field(a["count"], 232, 16) | field(a["domain"], 216, 16) | field(a["addr"], 159, 57)
-        word |= field(a["stride"], 146, 13) | field(a["len"], 138, 8) | field(a["seed"], 106, 32)
-        word |= field(a["gap"], 98, 8) | field(a["flags"], 90, 8) | field(a["bresp"], 88, 2)
+        word |= field(a["count"], 232, 16) | field(a["domain"], 216, 16) | field(a["dw_addr"], 161, 55)
+        word |= field(a["stride"], 146, 13) | field(a["dw_len"], 140, 6) | field(a["first_be"], 136, 4)
+        word |= field(a["last_be"], 132, 4) | field(a["seed"], 100, 32) | field(a["gap"], 92, 8)
+        word |= field(a["flags"], 84, 8) | field(a["bresp"], 82, 2)
     elif op.code == OP_MAP:
         word |= field(a["domain"], 216, 16) | field(a["page"], 171, 45) | field(a["size"], 169, 2)
         word |= field(a["pfn"], 129, 40) | field(int(a["present"]), 128, 1)
@@ -161,11 +165,11 @@ def encode_op(op):
 
 
 def expand_writes(op):
-    """(domain, iova, len, seed, bresp, flags) of each write of a WRITES operation."""
+    """(domain, header, seed, bresp, flags) of each write of a WRITES operation."""
     for index in range(op["count"]):
         flags = op["flags"] if index == 0 else 0
-        yield (op["domain"], op["addr"] + index * op["stride"], op["len"],
-               (op["seed"] + index) & 0xFFFFFFFF, op["bresp"], flags)
+        write = m.Header(op["dw_addr"] + index * op["stride"] // 4, op["dw_len"], op["first_be"], op["last_be"])
+        yield (op["domain"], write, (op["seed"] + index) & 0xFFFFFFFF, op["bresp"], flags)
 
 
 # ----------------------------------------------------------------------------
@@ -238,19 +242,19 @@ def expected_writes(program):
                 seq = 0
                 epoch = 0
             elif op.code == OP_WRITES:
-                for domain, iova, length, seed, bresp, _ in expand_writes(op):
+                for domain, write, seed, bresp, _ in expand_writes(op):
                     result.append(expect_one(at_start, table, after, changes, inval_numbers, program,
-                                             seq, domain, iova, length, seed, bresp))
+                                             seq, domain, write, seed, bresp))
                     seq = (seq + 1) & m.SEQ_MASK
     return result
 
 
-def expect_one(at_start, at_write, after, changes, inval_numbers, program, seq, domain, iova, length,
-               seed, bresp):
+def expect_one(at_start, at_write, after, changes, inval_numbers, program, seq, domain, write, seed, bresp):
     """A mapping may appear before a write; one that changes later needs an invalidation."""
+    iova = write.iova
     now = at_write.address(domain, iova)[0]
     new, new_size = after.address(domain, iova)
-    beats = m.strobes(iova, length)
+    beats = m.strobes(write)
     record = Expect(EXPECT_ISSUE, seq=seq, awlen=len(beats) - 1, strobe_first=beats[0],
                     strobe_last=beats[-1], seed=seed, bresp=bresp, iova=iova, domain=domain)
 
@@ -490,8 +494,8 @@ class Runner:
 
         # ingress
         if self.ingress and iwb.room():
-            domain, iova, length, seed, bresp, _ = self.ingress[0]
-            slot = iwb.write(domain, iova, length, seed)
+            domain, write, seed, bresp, _ = self.ingress[0]
+            slot = iwb.write(domain, write, seed)
             if slot is not None:
                 self.ingress.pop(0)
                 self.inflight.append((slot, bresp))
@@ -555,7 +559,7 @@ class Runner:
         if expect.kind != EXPECT_ISSUE:
             raise Violation("seq %d issued, expected dropped" % expect.seq)
         write.size = check_write(expect, write)
-        if write.seed != expect.seed or write.data != m.payload(expect.seed, len(write.data) - 1):
+        if write.seed != expect.seed or write.data != m.payload(expect.seed, len(write.data) // 4 - 1):
             raise Violation("data of seq %d" % write.seq)
         for inval in self.completed:
             if write.user_epoch < inval.number and self.matches(inval, write):
@@ -583,9 +587,9 @@ def decode_op(word):
         return (word >> low) & ((1 << width) - 1)
     code = bits(248, 8)
     if code == OP_WRITES:
-        args = dict(count=bits(232, 16), domain=bits(216, 16), addr=bits(159, 57), stride=bits(146, 13),
-                    len=bits(138, 8), seed=bits(106, 32), gap=bits(98, 8), flags=bits(90, 8),
-                    bresp=bits(88, 2))
+        args = dict(count=bits(232, 16), domain=bits(216, 16), dw_addr=bits(161, 55), stride=bits(146, 13),
+                    dw_len=bits(140, 6), first_be=bits(136, 4), last_be=bits(132, 4), seed=bits(100, 32),
+                    gap=bits(92, 8), flags=bits(84, 8), bresp=bits(82, 2))
     elif code == OP_MAP:
         args = dict(domain=bits(216, 16), page=bits(171, 45), size=bits(169, 2), pfn=bits(129, 40),
                     present=bool(bits(128, 1)))

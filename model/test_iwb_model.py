@@ -18,26 +18,55 @@ def counters():
 
 class Framing(unittest.TestCase):
 
+    def test_header(self):
+        self.assertEqual(m.header(0x000, 255), m.Header(0x000, 63, 0xF, 0xF))
+        self.assertEqual(m.header(0x001, 254), m.Header(0x000, 63, 0xE, 0xF))
+        self.assertEqual(m.header(0x03F, 0), m.Header(0x00F, 0, 0x8, 0))
+        self.assertEqual(m.header(0x03E, 66), m.Header(0x00F, 17, 0xC, 0x1))
+        self.assertEqual(m.header(0x101, 1), m.Header(0x040, 0, 0x6, 0))
+        with self.assertRaises(AssertionError):
+            m.header(0x001, 255)
+
+    def test_rules(self):
+        self.assertTrue(m.header_legal(m.Header(0x400, 0, 0b0101, 0)))
+        self.assertTrue(m.header_legal(m.Header(0x400, 0, 0b0000, 0)))
+        self.assertFalse(m.header_legal(m.Header(0x400, 0, 0b0001, 0b0001)))
+        self.assertTrue(m.header_legal(m.Header(0x402, 1, 0b1010, 0b0101)))
+        self.assertFalse(m.header_legal(m.Header(0x403, 1, 0b1010, 0b0101)))
+        self.assertTrue(m.header_legal(m.Header(0x403, 1, 0b1100, 0b0011)))
+        self.assertFalse(m.header_legal(m.Header(0x402, 1, 0b0000, 0b0011)))
+        self.assertFalse(m.header_legal(m.Header(0x400, 5, 0b0110, 0b1111)))
+        self.assertFalse(m.header_legal(m.Header(0x400, 5, 0b1111, 0b1110)))
+        self.assertTrue(m.header_legal(m.Header(0x400, 5, 0b1000, 0b0001)))
+
     def test_beats(self):
-        self.assertEqual(m.beat_count(0x000, 255), 4)
-        self.assertEqual(m.beat_count(0x001, 255), 5)
-        self.assertEqual(m.beat_count(0x03F, 0), 1)
-        self.assertEqual(m.beat_count(0x03F, 1), 2)
-        self.assertEqual(m.beat_count(0xFC0, 63), 1)
+        self.assertEqual(m.beat_count(0x000, 63), 4)
+        self.assertEqual(m.beat_count(0x001, 63), 5)
+        self.assertEqual(m.beat_count(0x00F, 0), 1)
+        self.assertEqual(m.beat_count(0x00F, 1), 2)
+        self.assertEqual(m.beat_count(0x3F0, 15), 1)
 
     def test_strobes(self):
-        self.assertEqual(m.strobes(0x000, 63), [(1 << 64) - 1])
-        self.assertEqual(m.strobes(0x010, 0), [1 << 16])
-        beats = m.strobes(0x03E, 66)
+        self.assertEqual(m.strobes(m.header(0x000, 63)), [(1 << 64) - 1])
+        self.assertEqual(m.strobes(m.header(0x010, 0)), [1 << 16])
+        beats = m.strobes(m.header(0x03E, 66))
         self.assertEqual(len(beats), 3)
         self.assertEqual(beats[0], 0b11 << 62)
         self.assertEqual(beats[1], (1 << 64) - 1)
         self.assertEqual(beats[2], 0b1)
 
+    def test_sparse_strobes(self):
+        self.assertEqual(m.strobes(m.Header(0x400, 0, 0b0101, 0)), [0b0101])
+        self.assertEqual(m.strobes(m.Header(0x401, 0, 0b0000, 0)), [0])
+        self.assertEqual(m.strobes(m.Header(0x40E, 1, 0b1001, 0b0110)), [0b0110_1001 << 56])
+        self.assertEqual(m.strobes(m.Header(0x40F, 1, 0b1110, 0b0011)), [0b1110 << 60, 0b0011])
+        self.assertEqual(m.strobes(m.Header(0x400, 0, 0b0011, 0b1100)), [0b0011])
+        self.assertEqual(m.strobes(m.Header(0x400, 2, 0b0000, 0b1111)), [0xFF0])
+
     def test_data(self):
         self.assertEqual(m.mix64(0), 0xE220A8397B1DCDAF)
-        self.assertEqual(len(m.payload(7, 255)), 256)
-        self.assertNotEqual(m.payload(7, 63), m.payload(8, 63))
+        self.assertEqual(len(m.payload(7, 63)), 256)
+        self.assertNotEqual(m.payload(7, 15), m.payload(8, 15))
 
     def test_address(self):
         self.assertEqual(m.physical_address(0x12345, m.SIZE_4K, 0xABC), 0x12345ABC)
@@ -187,7 +216,7 @@ class Ordering(unittest.TestCase):
             self.iwb.table.response(tag, *answer)
 
     def test_invalidation_waits_for_older_write(self):
-        self.iwb.write(1, 0x100040, 63, 5)
+        self.iwb.write(1, m.header(0x100040, 63), 5)
         self.serve()
         write = self.iwb.issue()
         inval = self.iwb.invalidate(0, m.SCOPE_RANGE, 1, 0x100, 0)
@@ -200,16 +229,16 @@ class Ordering(unittest.TestCase):
         self.assertEqual(self.iwb.last_seq, 0)
 
     def test_write_after_invalidation_not_marked(self):
-        self.iwb.write(1, 0x100040, 63, 5)
+        self.iwb.write(1, m.header(0x100040, 63), 5)
         self.serve()
         self.iwb.invalidate(0, m.SCOPE_DOMAIN, 2, 0, 0)
-        self.iwb.write(1, 0x100080, 63, 6)
+        self.iwb.write(1, m.header(0x100080, 63), 6)
         self.iwb.scan()
         self.assertIsNotNone(self.iwb.completion())
         self.assertEqual(self.iwb.slots[1].epoch, 1)
 
     def test_pending_tag_compares_at_1g(self):
-        self.iwb.write(1, 0x400000, 63, 5)
+        self.iwb.write(1, m.header(0x400000, 63), 5)
         inval = self.iwb.invalidate(0, m.SCOPE_RANGE, 1, 0x5FF, 0)
         for _ in range(2):
             self.iwb.scan()
@@ -220,9 +249,9 @@ class Ordering(unittest.TestCase):
         self.assertIs(self.iwb.completion(), inval)
 
     def test_fault_dropped_and_logged(self):
-        self.iwb.write(1, 0x100000, 63, 1)
-        self.iwb.write(1, 0x777000, 63, 2)
-        self.iwb.write(1, 0x100040, 63, 3)
+        self.iwb.write(1, m.header(0x100000, 63), 1)
+        self.iwb.write(1, m.header(0x777000, 63), 2)
+        self.iwb.write(1, m.header(0x100040, 63), 3)
         self.serve()
         first = self.iwb.issue()
         self.assertEqual(self.iwb.issue(), "dropped")
