@@ -18,8 +18,10 @@ module iwb
   input  logic                 ing_sop,
   input  logic                 ing_eop,
   input  logic [511:0]         ing_data,
-  input  logic [56:0]          ing_addr,
-  input  logic [7:0]           ing_len,
+  input  logic [54:0]          ing_dw_addr,
+  input  logic [5:0]           ing_dw_len,
+  input  logic [3:0]           ing_first_be,
+  input  logic [3:0]           ing_last_be,
   input  logic [15:0]          ing_domain,
 
   // translation request
@@ -160,8 +162,10 @@ module iwb
   logic                  alloc_valid;
   logic                  alloc_pending;
   logic [PFN_W-1:0]      alloc_xlat;
-  logic [11:0]           alloc_offset;
-  logic [7:0]            alloc_len;
+  logic [9:0]            alloc_dw_offset;
+  logic [5:0]            alloc_dw_len;
+  logic [3:0]            alloc_first_be;
+  logic [3:0]            alloc_last_be;
   logic [DOM_W-1:0]      alloc_domain;
   logic [PAGE_W-1:0]     alloc_page;
   logic [1:0]            alloc_size;
@@ -204,8 +208,10 @@ module iwb
   logic [SLOT_W-1:0]     iss_slot;
   logic                  iss_pending;
   logic [PFN_W-1:0]      iss_xlat;
-  logic [11:0]           iss_offset;
-  logic [7:0]            iss_len;
+  logic [9:0]            iss_dw_offset;
+  logic [5:0]            iss_dw_len;
+  logic [3:0]            iss_first_be;
+  logic [3:0]            iss_last_be;
   logic [SEQ_W-1:0]      iss_seq;
   logic [EPOCH_W-1:0]    iss_epoch;
   logic                  iss_pop;
@@ -267,46 +273,50 @@ module iwb
   // ==========================================================================
 
   iwb_ingress u_ingress (
-    .clk           (core_clk),
-    .port_rst      (core_port_rst),
-    .logic_rst     (core_logic_rst),
-    .test_enable   (test_enable),
-    .enable        (enable),
-    .ing_valid     (ing_valid),
-    .ing_ready     (ing_ready),
-    .ing_sop       (ing_sop),
-    .ing_data      (ing_data),
-    .ing_addr      (ing_addr),
-    .ing_len       (ing_len),
-    .ing_domain    (ing_domain),
-    .lk_valid      (lk_valid),
-    .lk_domain     (lk_domain),
-    .lk_page       (lk_page),
-    .lk_retry      (lk_retry),
-    .lk_done       (lk_done),
-    .lk_hit        (lk_hit),
-    .lk_pending    (lk_pending),
-    .lk_frame      (lk_frame),
-    .lk_size       (lk_size),
-    .lk_record     (lk_record),
-    .cur_epoch     (cur_epoch),
-    .alloc_valid   (alloc_valid),
-    .alloc_pending (alloc_pending),
-    .alloc_xlat    (alloc_xlat),
-    .alloc_offset  (alloc_offset),
-    .alloc_len     (alloc_len),
-    .alloc_domain  (alloc_domain),
-    .alloc_page    (alloc_page),
-    .alloc_size    (alloc_size),
-    .alloc_epoch   (alloc_epoch),
-    .alloc_room    (alloc_room),
-    .write_valid   (write_valid),
-    .write_line    (write_line),
-    .write_data    (write_data),
-    .line_written  (line_written),
-    .line_free     (line_free),
-    .ev_write      (ev_write),
-    .ev_beat       (ev_beat)
+    .clk             (core_clk),
+    .port_rst        (core_port_rst),
+    .logic_rst       (core_logic_rst),
+    .test_enable     (test_enable),
+    .enable          (enable),
+    .ing_valid       (ing_valid),
+    .ing_ready       (ing_ready),
+    .ing_sop         (ing_sop),
+    .ing_data        (ing_data),
+    .ing_dw_addr     (ing_dw_addr),
+    .ing_dw_len      (ing_dw_len),
+    .ing_first_be    (ing_first_be),
+    .ing_last_be     (ing_last_be),
+    .ing_domain      (ing_domain),
+    .lk_valid        (lk_valid),
+    .lk_domain       (lk_domain),
+    .lk_page         (lk_page),
+    .lk_retry        (lk_retry),
+    .lk_done         (lk_done),
+    .lk_hit          (lk_hit),
+    .lk_pending      (lk_pending),
+    .lk_frame        (lk_frame),
+    .lk_size         (lk_size),
+    .lk_record       (lk_record),
+    .cur_epoch       (cur_epoch),
+    .alloc_valid     (alloc_valid),
+    .alloc_pending   (alloc_pending),
+    .alloc_xlat      (alloc_xlat),
+    .alloc_dw_offset (alloc_dw_offset),
+    .alloc_dw_len    (alloc_dw_len),
+    .alloc_first_be  (alloc_first_be),
+    .alloc_last_be   (alloc_last_be),
+    .alloc_domain    (alloc_domain),
+    .alloc_page      (alloc_page),
+    .alloc_size      (alloc_size),
+    .alloc_epoch     (alloc_epoch),
+    .alloc_room      (alloc_room),
+    .write_valid     (write_valid),
+    .write_line      (write_line),
+    .write_data      (write_data),
+    .line_written    (line_written),
+    .line_free       (line_free),
+    .ev_write        (ev_write),
+    .ev_beat         (ev_beat)
   );
 
   // ==========================================================================
@@ -406,8 +416,10 @@ module iwb
     .alloc_valid      (alloc_valid),
     .alloc_pending    (alloc_pending),
     .alloc_xlat       (alloc_xlat),
-    .alloc_offset     (alloc_offset),
-    .alloc_len        (alloc_len),
+    .alloc_dw_offset  (alloc_dw_offset),
+    .alloc_dw_len     (alloc_dw_len),
+    .alloc_first_be   (alloc_first_be),
+    .alloc_last_be    (alloc_last_be),
     .alloc_domain     (alloc_domain),
     .alloc_page       (alloc_page),
     .alloc_size       (alloc_size),
@@ -420,8 +432,10 @@ module iwb
     .iss_slot         (iss_slot),
     .iss_pending      (iss_pending),
     .iss_xlat         (iss_xlat),
-    .iss_offset       (iss_offset),
-    .iss_len          (iss_len),
+    .iss_dw_offset    (iss_dw_offset),
+    .iss_dw_len       (iss_dw_len),
+    .iss_first_be     (iss_first_be),
+    .iss_last_be      (iss_last_be),
     .iss_seq          (iss_seq),
     .iss_epoch        (iss_epoch),
     .iss_pop          (iss_pop),
@@ -502,8 +516,10 @@ module iwb
     .iss_slot        (iss_slot),
     .iss_pending     (iss_pending),
     .iss_xlat        (iss_xlat),
-    .iss_offset      (iss_offset),
-    .iss_len         (iss_len),
+    .iss_dw_offset   (iss_dw_offset),
+    .iss_dw_len      (iss_dw_len),
+    .iss_first_be    (iss_first_be),
+    .iss_last_be     (iss_last_be),
     .iss_seq         (iss_seq),
     .iss_epoch       (iss_epoch),
     .iss_pop         (iss_pop),

@@ -17,8 +17,10 @@ module iwb_egress
   input  logic [SLOT_W-1:0]    iss_slot,
   input  logic                 iss_pending,
   input  logic [PFN_W-1:0]     iss_xlat,
-  input  logic [11:0]          iss_offset,
-  input  logic [7:0]           iss_len,
+  input  logic [9:0]           iss_dw_offset,
+  input  logic [5:0]           iss_dw_len,
+  input  logic [3:0]           iss_first_be,
+  input  logic [3:0]           iss_last_be,
   input  logic [SEQ_W-1:0]     iss_seq,
   input  logic [EPOCH_W-1:0]   iss_epoch,
   output logic                 iss_pop,
@@ -153,7 +155,7 @@ module iwb_egress
   logic [PFN_W-1:0]   frame;
   logic [DOM_W-1:0]   fault_domain;
   logic [PAGE_W-1:0]  fault_page;
-  logic [8:0]         end_byte;
+  logic [6:0]         end_dword;
   logic [2:0]         beats_minus_one;
 
   // A resolution is used in the cycle it arrives, or later from its register.
@@ -174,8 +176,8 @@ module iwb_egress
 
   assign fault_domain = resolved_q ? resolved_domain_q : res_domain;
   assign fault_page = resolved_q ? resolved_page_q : res_page;
-  assign end_byte = {3'b000, iss_offset[5:0]} + {1'b0, iss_len};
-  assign beats_minus_one = end_byte[8:6];
+  assign end_dword = {3'b000, iss_dw_offset[3:0]} + {1'b0, iss_dw_len};
+  assign beats_minus_one = end_dword[6:4];
 
   // ==========================================================================
   // Write address channel
@@ -195,7 +197,7 @@ module iwb_egress
   assign aw_push = pop && !drop;
   assign aw_room = !aw_skid_valid_q;
   assign aw_out_free = !aw_out_valid_q || m_axi_awready;
-  assign aw_entry = {frame, iss_offset, 5'b00000, beats_minus_one, iss_epoch, iss_seq};
+  assign aw_entry = {frame, iss_dw_offset, 2'b00, 5'b00000, beats_minus_one, iss_epoch, iss_seq};
 
   always_ff @(posedge clk) begin
     if (port_rst || logic_rst) begin
@@ -233,8 +235,8 @@ module iwb_egress
   // Write data commands
   // ==========================================================================
 
-  // command: {drop, beats - 1, first byte, last byte}
-  localparam int COMMAND_W = 1 + 3 + 6 + 6;
+  // command: {drop, beats - 1, first DW, last DW, first BE, last BE}
+  localparam int COMMAND_W = 1 + 3 + 4 + 4 + 4 + 4;
 
   logic [COMMAND_W-1:0] command_queue_q [COMMAND_DEPTH];
   logic [1:0]           command_read_q;
@@ -248,17 +250,19 @@ module iwb_egress
   logic                 command_pop;
   logic                 head_drop;
   logic [2:0]           head_beats_minus_one;
-  logic [5:0]           head_first_byte;
-  logic [5:0]           head_last_byte;
+  logic [3:0]           head_first_dword;
+  logic [3:0]           head_last_dword;
+  logic [3:0]           head_first_be;
+  logic [3:0]           head_last_be;
 
   assign command_room = command_count_q != 3'(COMMAND_DEPTH);
-  assign new_command = {drop, beats_minus_one, iss_offset[5:0], end_byte[5:0]};
+  assign new_command = {drop, beats_minus_one, iss_dw_offset[3:0], end_dword[3:0], iss_first_be, iss_last_be};
 
   // A command popped from an empty queue starts its first line in the same cycle.
   assign bypass = command_count_q == '0;
   assign head_valid = !bypass || pop;
   assign head = bypass ? new_command : command_queue_q[command_read_q];
-  assign {head_drop, head_beats_minus_one, head_first_byte, head_last_byte} = head;
+  assign {head_drop, head_beats_minus_one, head_first_dword, head_last_dword, head_first_be, head_last_be} = head;
 
   // ==========================================================================
   // Line read sequencer
@@ -279,8 +283,10 @@ module iwb_egress
   logic                 request_valid_q;
   logic                 request_first_q;
   logic                 request_last_q;
-  logic [5:0]           request_first_byte_q;
-  logic [5:0]           request_last_byte_q;
+  logic [3:0]           request_first_dword_q;
+  logic [3:0]           request_last_dword_q;
+  logic [3:0]           request_first_be_q;
+  logic [3:0]           request_last_be_q;
   logic [LINE_W-1:0]    request_line_q;
 
   assign line_ready = read_pointer_q != line_written;
@@ -333,8 +339,10 @@ module iwb_egress
       request_line_q <= read_pointer_q[LINE_W-1:0];
       request_first_q <= beat_index_q == '0;
       request_last_q <= beat_index_q == head_beats_minus_one;
-      request_first_byte_q <= head_first_byte;
-      request_last_byte_q <= head_last_byte;
+      request_first_dword_q <= head_first_dword;
+      request_last_dword_q <= head_last_dword;
+      request_first_be_q <= head_first_be;
+      request_last_be_q <= head_last_be;
     end
   end
 
@@ -362,10 +370,13 @@ module iwb_egress
   logic                 landing_q;
   logic                 landing_first_q;
   logic                 landing_last_q;
-  logic [5:0]           landing_first_byte_q;
-  logic [5:0]           landing_last_byte_q;
-  logic [63:0]          low_mask;
-  logic [63:0]          high_mask;
+  logic [3:0]           landing_first_dword_q;
+  logic [3:0]           landing_last_dword_q;
+  logic [3:0]           landing_first_be_q;
+  logic [3:0]           landing_last_be_q;
+  logic [15:0]          low_dwords;
+  logic [15:0]          high_dwords;
+  logic [63:0]          strobe;
   logic [W_W-1:0]       landing_entry;
 
   always_ff @(posedge clk) begin
@@ -380,14 +391,32 @@ module iwb_egress
     if (read_granted) begin
       landing_first_q <= request_first_q;
       landing_last_q <= request_last_q;
-      landing_first_byte_q <= request_first_byte_q;
-      landing_last_byte_q <= request_last_byte_q;
+      landing_first_dword_q <= request_first_dword_q;
+      landing_last_dword_q <= request_last_dword_q;
+      landing_first_be_q <= request_first_be_q;
+      landing_last_be_q <= request_last_be_q;
     end
   end
 
-  assign low_mask = landing_first_q ? {64{1'b1}} << landing_first_byte_q : {64{1'b1}};
-  assign high_mask = landing_last_q ? {64{1'b1}} >> (6'd63 - landing_last_byte_q) : {64{1'b1}};
-  assign landing_entry = {read_data, low_mask & high_mask, landing_last_q};
+  // DWs of the write in this beat
+  assign low_dwords = landing_first_q ? {16{1'b1}} << landing_first_dword_q : {16{1'b1}};
+  assign high_dwords = landing_last_q ? {16{1'b1}} >> (4'd15 - landing_last_dword_q) : {16{1'b1}};
+
+  // The first DW takes the first BE; the last DW takes the last BE unless it
+  // is also the first, as in a one-DW write, whose last BE is not used.
+  always_comb begin
+    for (int dword = 0; dword < 16; dword++) begin
+      if (landing_first_q && landing_first_dword_q == 4'(dword)) begin
+        strobe[4 * dword +: 4] = landing_first_be_q;
+      end else if (landing_last_q && landing_last_dword_q == 4'(dword)) begin
+        strobe[4 * dword +: 4] = landing_last_be_q;
+      end else begin
+        strobe[4 * dword +: 4] = {4{low_dwords[dword] && high_dwords[dword]}};
+      end
+    end
+  end
+
+  assign landing_entry = {read_data, strobe, landing_last_q};
 
   // ==========================================================================
   // Write data queue

@@ -16,8 +16,10 @@ module iwb_ingress
   output logic                 ing_ready,
   input  logic                 ing_sop,
   input  logic [511:0]         ing_data,
-  input  logic [IOVA_W-1:0]    ing_addr,
-  input  logic [7:0]           ing_len,
+  input  logic [IOVA_W-3:0]    ing_dw_addr,
+  input  logic [5:0]           ing_dw_len,
+  input  logic [3:0]           ing_first_be,
+  input  logic [3:0]           ing_last_be,
   input  logic [DOM_W-1:0]     ing_domain,
 
   // lookup
@@ -37,8 +39,10 @@ module iwb_ingress
   output logic                 alloc_valid,
   output logic                 alloc_pending,
   output logic [PFN_W-1:0]     alloc_xlat,
-  output logic [11:0]          alloc_offset,
-  output logic [7:0]           alloc_len,
+  output logic [9:0]           alloc_dw_offset,
+  output logic [5:0]           alloc_dw_len,
+  output logic [3:0]           alloc_first_be,
+  output logic [3:0]           alloc_last_be,
   output logic [DOM_W-1:0]     alloc_domain,
   output logic [PAGE_W-1:0]    alloc_page,
   output logic [1:0]           alloc_size,
@@ -59,8 +63,10 @@ module iwb_ingress
   output logic                 ev_beat
 );
 
+  // header {page, extent, domain}; extent {DW offset, DW count - 1, first BE, last BE}
   localparam int HEADER_DEPTH = 4;
-  localparam int HEADER_W = PAGE_W + 12 + 8 + DOM_W;
+  localparam int EXTENT_W = 10 + 6 + 4 + 4;
+  localparam int HEADER_W = PAGE_W + EXTENT_W + DOM_W;
 
   // ==========================================================================
   // Input register
@@ -72,8 +78,10 @@ module iwb_ingress
   logic             beat_q;
   logic             sop_q;
   logic [511:0]     data_q;
-  logic [IOVA_W-1:0] addr_q;
-  logic [7:0]       len_q;
+  logic [IOVA_W-3:0] dw_addr_q;
+  logic [5:0]       dw_len_q;
+  logic [3:0]       first_be_q;
+  logic [3:0]       last_be_q;
   logic [DOM_W-1:0] domain_q;
 
   assign accept = ing_valid && ing_ready_q;
@@ -89,8 +97,10 @@ module iwb_ingress
   always_ff @(posedge input_clk) begin
     sop_q <= ing_sop;
     data_q <= ing_data;
-    addr_q <= ing_addr;
-    len_q <= ing_len;
+    dw_addr_q <= ing_dw_addr;
+    dw_len_q <= ing_dw_len;
+    first_be_q <= ing_first_be;
+    last_be_q <= ing_last_be;
     domain_q <= ing_domain;
   end
 
@@ -139,7 +149,7 @@ module iwb_ingress
   logic                queue_empty;
 
   assign header_valid = beat_q && sop_q;
-  assign header = {addr_q[IOVA_W-1:12], addr_q[11:0], len_q, domain_q};
+  assign header = {dw_addr_q, dw_len_q, first_be_q, last_be_q, domain_q};
   assign queue_empty = header_count_q == '0;
 
   // lookup register
@@ -151,8 +161,7 @@ module iwb_ingress
   logic                lookup_held_next;
   logic [HEADER_W-1:0] lookup_next;
   logic [PAGE_W-1:0]   lookup_page_q;
-  logic [11:0]         lookup_offset_q;
-  logic [7:0]          lookup_len_q;
+  logic [EXTENT_W-1:0]  lookup_extent_q;
   logic [DOM_W-1:0]    lookup_domain_q;
 
   assign lookup_accept = lookup_valid_q && !lk_retry;
@@ -202,8 +211,7 @@ module iwb_ingress
   always_ff @(posedge clk) begin
     if (lookup_load) begin
       lookup_page_q <= lookup_next[HEADER_W-1 -: PAGE_W];
-      lookup_offset_q <= lookup_next[8 + DOM_W +: 12];
-      lookup_len_q <= lookup_next[DOM_W +: 8];
+      lookup_extent_q <= lookup_next[DOM_W +: EXTENT_W];
       lookup_domain_q <= lookup_next[DOM_W-1:0];
     end
   end
@@ -217,8 +225,7 @@ module iwb_ingress
   // ==========================================================================
 
   logic [PAGE_W-1:0]  alloc_page_q;
-  logic [11:0]        alloc_offset_q;
-  logic [7:0]         alloc_len_q;
+  logic [EXTENT_W-1:0] alloc_extent_q;
   logic [DOM_W-1:0]   alloc_domain_q;
   logic [EPOCH_W-1:0] alloc_epoch_q;
 
@@ -226,8 +233,7 @@ module iwb_ingress
   always_ff @(posedge clk) begin
     if (lookup_valid_q) begin
       alloc_page_q <= lookup_page_q;
-      alloc_offset_q <= lookup_offset_q;
-      alloc_len_q <= lookup_len_q;
+      alloc_extent_q <= lookup_extent_q;
       alloc_domain_q <= lookup_domain_q;
       alloc_epoch_q <= cur_epoch;
     end
@@ -236,8 +242,7 @@ module iwb_ingress
   assign alloc_valid = lk_done;
   assign alloc_pending = lk_pending;
   assign alloc_xlat = lk_hit ? lk_frame : PFN_W'({lk_record, alloc_page_q[17:0]});
-  assign alloc_offset = alloc_offset_q;
-  assign alloc_len = alloc_len_q;
+  assign {alloc_dw_offset, alloc_dw_len, alloc_first_be, alloc_last_be} = alloc_extent_q;
   assign alloc_domain = alloc_domain_q;
   assign alloc_page = alloc_page_q;
   assign alloc_size = lk_size;

@@ -13,8 +13,10 @@ module iwb_slots
   input  logic                 alloc_valid,
   input  logic                 alloc_pending,
   input  logic [PFN_W-1:0]     alloc_xlat,
-  input  logic [11:0]          alloc_offset,
-  input  logic [7:0]           alloc_len,
+  input  logic [9:0]           alloc_dw_offset,
+  input  logic [5:0]           alloc_dw_len,
+  input  logic [3:0]           alloc_first_be,
+  input  logic [3:0]           alloc_last_be,
   input  logic [DOM_W-1:0]     alloc_domain,
   input  logic [PAGE_W-1:0]    alloc_page,
   input  logic [1:0]           alloc_size,
@@ -31,8 +33,10 @@ module iwb_slots
   output logic [SLOT_W-1:0]    iss_slot,
   output logic                 iss_pending,
   output logic [PFN_W-1:0]     iss_xlat,
-  output logic [11:0]          iss_offset,
-  output logic [7:0]           iss_len,
+  output logic [9:0]           iss_dw_offset,
+  output logic [5:0]           iss_dw_len,
+  output logic [3:0]           iss_first_be,
+  output logic [3:0]           iss_last_be,
   output logic [SEQ_W-1:0]     iss_seq,
   output logic [EPOCH_W-1:0]   iss_epoch,
   input  logic                 iss_pop,
@@ -48,9 +52,12 @@ module iwb_slots
   output logic [SLOT_W:0]      occupancy
 );
 
-  // metadata words: {pending, xlat, offset, len} and {epoch, seq}
-  localparam int XLAT_W = 1 + PFN_W + 12 + 8;
-  localparam int ORDER_W = EPOCH_W + SEQ_W;
+  // metadata words: {xlat, DW offset, DW count - 1, first BE, last BE} and
+  // {pending, epoch, lap}. The sequence number is {lap, slot}, because a slot
+  // takes the sequence number's low bits as its index.
+  localparam int LAP_W = SEQ_W - SLOT_W;
+  localparam int XLAT_W = PFN_W + 10 + 6 + 4 + 4;
+  localparam int ORDER_W = 1 + EPOCH_W + LAP_W;
   localparam int ISSUE_W = SLOT_W + XLAT_W + ORDER_W;
   localparam int WINDOW_W = $clog2(WINDOW);
 
@@ -58,7 +65,8 @@ module iwb_slots
   logic [SLOT_W:0]       head;
   logic [SLOT_W:0]       tail;
   logic [SLOT_W:0]       read_pointer;
-  logic [SEQ_W-1:0]      head_seq;
+  logic [LAP_W-1:0]      head_lap;
+  logic [LAP_W-1:0]      issue_lap;
 
   // metadata window
   logic [XLAT_W-1:0]     window_xlat [WINDOW];
@@ -110,7 +118,7 @@ module iwb_slots
   logic                  meta_write;
   logic [SLOT_W-1:0]     meta_address;
   logic [63:0]           meta_xlat_read;
-  logic [ORDER_W-1:0]    meta_order_read;
+  logic [33:0]           meta_order_read;
 
   // room
   logic [SLOT_W:0]       head_next;
@@ -120,8 +128,8 @@ module iwb_slots
   logic                  room_next;
 
   // allocation words and tag
-  assign alloc_xlat_word = {alloc_pending, alloc_xlat, alloc_offset, alloc_len};
-  assign alloc_order_word = {alloc_epoch, head_seq};
+  assign alloc_xlat_word = {alloc_xlat, alloc_dw_offset, alloc_dw_len, alloc_first_be, alloc_last_be};
+  assign alloc_order_word = {alloc_pending, alloc_epoch, head_lap};
   assign tag_write_enable = alloc_valid;
   assign tag_write_slot = head[SLOT_W-1:0];
   assign tag_write_data = {1'b1, alloc_size, alloc_domain, alloc_page};
@@ -168,7 +176,7 @@ module iwb_slots
   // queue input
   assign window_word = read_bypass ? {head[SLOT_W-1:0], alloc_xlat_word, alloc_order_word} : {read_pointer[SLOT_W-1:0], window_xlat[read_pointer[WINDOW_W-1:0]], window_order[read_pointer[WINDOW_W-1:0]]};
   assign push_valid = fetch_valid || window_launch;
-  assign push_word = fetch_valid ? {fetch_slot, meta_xlat_read[XLAT_W-1:0], meta_order_read} : window_word;
+  assign push_word = fetch_valid ? {fetch_slot, meta_xlat_read, meta_order_read[ORDER_W-1:0]} : window_word;
 
   // queue moves
   assign issue_load = !iss_valid || issue_taken;
@@ -215,7 +223,8 @@ module iwb_slots
     skid_word <= push_word;
   end
 
-  assign {iss_slot, iss_pending, iss_xlat, iss_offset, iss_len, iss_epoch, iss_seq} = issue_word;
+  assign {iss_slot, iss_xlat, iss_dw_offset, iss_dw_len, iss_first_be, iss_last_be, iss_pending, iss_epoch, issue_lap} = issue_word;
+  assign iss_seq = {issue_lap, iss_slot};
 
   // write-back candidates: the four oldest window slots
   assign writeback_base = head[WINDOW_W-1:0];
@@ -238,7 +247,7 @@ module iwb_slots
     .enable     (meta_enable),
     .write      (meta_write),
     .address    (meta_address),
-    .write_data ({{(64 - XLAT_W){1'b0}}, window_xlat[writeback_index]}),
+    .write_data (window_xlat[writeback_index]),
     .read_data  (meta_xlat_read)
   );
 
@@ -247,7 +256,7 @@ module iwb_slots
     .enable     (meta_enable),
     .write      (meta_write),
     .address    (meta_address),
-    .write_data (window_order[writeback_index]),
+    .write_data ({{(34 - ORDER_W){1'b0}}, window_order[writeback_index]}),
     .read_data  (meta_order_read)
   );
 
@@ -285,14 +294,14 @@ module iwb_slots
       head <= '0;
       tail <= '0;
       read_pointer <= '0;
-      head_seq <= '0;
+      head_lap <= '0;
       window_dirty <= '0;
       alloc_room <= 1'b0;
     end else begin
       head <= head_next;
       tail <= tail_next;
       read_pointer <= read_pointer + {{SLOT_W{1'b0}}, (window_launch || macro_launch)};
-      head_seq <= head_seq + {{(SEQ_W - 1){1'b0}}, alloc_valid};
+      head_lap <= head_lap + LAP_W'(alloc_valid && head[SLOT_W-1:0] == '1);
       window_dirty <= window_dirty_next;
       alloc_room <= room_next;
     end

@@ -37,8 +37,10 @@ module ordering_tb;
   logic                alloc_valid;
   logic                alloc_pending;
   logic [PFN_W-1:0]    alloc_xlat;
-  logic [11:0]         alloc_offset;
-  logic [7:0]          alloc_len;
+  logic [9:0]          alloc_dw_offset;
+  logic [5:0]          alloc_dw_len;
+  logic [3:0]          alloc_first_be;
+  logic [3:0]          alloc_last_be;
   logic [DOM_W-1:0]    alloc_domain;
   logic [PAGE_W-1:0]   alloc_page;
   logic [1:0]          alloc_size;
@@ -61,8 +63,10 @@ module ordering_tb;
   logic [SLOT_W-1:0]   iss_slot;
   logic                iss_pending;
   logic [PFN_W-1:0]    iss_xlat;
-  logic [11:0]         iss_offset;
-  logic [7:0]          iss_len;
+  logic [9:0]          iss_dw_offset;
+  logic [5:0]          iss_dw_len;
+  logic [3:0]          iss_first_be;
+  logic [3:0]          iss_last_be;
   logic [SEQ_W-1:0]    iss_seq;
   logic [EPOCH_W-1:0]  iss_epoch;
   logic                iss_pop;
@@ -107,8 +111,10 @@ module ordering_tb;
     .alloc_valid      (alloc_valid),
     .alloc_pending    (alloc_pending),
     .alloc_xlat       (alloc_xlat),
-    .alloc_offset     (alloc_offset),
-    .alloc_len        (alloc_len),
+    .alloc_dw_offset  (alloc_dw_offset),
+    .alloc_dw_len     (alloc_dw_len),
+    .alloc_first_be   (alloc_first_be),
+    .alloc_last_be    (alloc_last_be),
     .alloc_domain     (alloc_domain),
     .alloc_page       (alloc_page),
     .alloc_size       (alloc_size),
@@ -121,8 +127,10 @@ module ordering_tb;
     .iss_slot         (iss_slot),
     .iss_pending      (iss_pending),
     .iss_xlat         (iss_xlat),
-    .iss_offset       (iss_offset),
-    .iss_len          (iss_len),
+    .iss_dw_offset    (iss_dw_offset),
+    .iss_dw_len       (iss_dw_len),
+    .iss_first_be     (iss_first_be),
+    .iss_last_be      (iss_last_be),
     .iss_seq          (iss_seq),
     .iss_epoch        (iss_epoch),
     .iss_pop          (iss_pop),
@@ -191,8 +199,7 @@ module ordering_tb;
   logic [1:0]  w_size [MAX_WRITES];
   logic        w_pending [MAX_WRITES];
   logic [39:0] w_xlat [MAX_WRITES];
-  logic [11:0] w_offset [MAX_WRITES];
-  logic [7:0]  w_len [MAX_WRITES];
+  logic [23:0] w_extent [MAX_WRITES];
   logic [15:0] w_epoch [MAX_WRITES];
   int          w_resolve [MAX_WRITES];
   int          looked_up;      // writes looked up
@@ -417,7 +424,7 @@ module ordering_tb;
         if (w >= allocated) fail("issue beyond allocation");
         if (iss_seq != 18'(w)) fail($sformatf("iss_seq %0d expected %0d", iss_seq, w));
         if (iss_slot != 8'(w)) fail("iss_slot");
-        if (iss_xlat != w_xlat[w] || iss_offset != w_offset[w] || iss_len != w_len[w] || iss_pending != w_pending[w]) fail($sformatf("issue fields of seq %0d", w));
+        if (iss_xlat != w_xlat[w] || {iss_dw_offset, iss_dw_len, iss_first_be, iss_last_be} != w_extent[w] || iss_pending != w_pending[w]) fail($sformatf("issue fields of seq %0d", w));
         if (iss_epoch != w_epoch[w]) fail("iss_epoch");
         begin
           int due;
@@ -519,8 +526,7 @@ module ordering_tb;
         w_domain[w] = 16'($urandom % 3);
         w_page[w] = random_page();
         w_xlat[w] = {$urandom, $urandom} & 40'hff_ffff_ffff;
-        w_offset[w] = 12'($urandom);
-        w_len[w] = 8'($urandom);
+        w_extent[w] = 24'($urandom);
         w_epoch[w] = cur_epoch;
         looked_up++;
         alloc_valid <= 1'b1;
@@ -529,8 +535,7 @@ module ordering_tb;
         alloc_domain <= w_domain[w];
         alloc_page <= w_page[w];
         alloc_xlat <= w_xlat[w];
-        alloc_offset <= w_offset[w];
-        alloc_len <= w_len[w];
+        {alloc_dw_offset, alloc_dw_len, alloc_first_be, alloc_last_be} <= w_extent[w];
         alloc_epoch <= cur_epoch;
       end else begin
         alloc_valid <= 1'b0;

@@ -99,9 +99,10 @@ place_pin_row [port_bits ing_data*] M4 east $notch_x $handshake_top [expr {$die_
 # Notch south edge: ingress header
 # ----------------------------------------------------------------------------
 
-# Address, length and domain feed the stream lookup and slot allocation
-# below; the east end stays clear over the tag macros.
-set header [concat [port_bits ing_addr*] [port_bits ing_len*] [port_bits ing_domain*]]
+# DW address, DW length, byte enables and domain feed the stream lookup and
+# slot allocation below; the east end stays clear over the tag macros.
+set header [concat [port_bits ing_dw_addr*] [port_bits ing_dw_len*] [port_bits ing_first_be*] \
+  [port_bits ing_last_be*] [port_bits ing_domain*]]
 place_pin_row $header M5 north $notch_y [expr {$notch_x + $corner}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]
 
 # ----------------------------------------------------------------------------
