@@ -145,3 +145,25 @@ each of them. All twelve testbench runs pass.
        hold cells are budgeted within the 50,000 cells.
      - Stage-margin script, clock skew script and hold-cell count of a
        routed run, not yet run.
+   * - DR-11
+     - A device writes one DW at IOVA 0x1000 with first DW byte enables
+       0101, bytes 0 and 2 only, as PCIe allows on a one-DW write. The
+       ingress header held a byte address and a byte length, so the nearest
+       encoding was address 0x1000 with 3 bytes. Egress derived the strobes
+       0111, and byte 1 in memory was overwritten. A zero-length write (one
+       DW, enables 0000) had no encoding at all. The transaction layer does
+       not split or filter such writes, and the model and bench used the
+       same address and length, so they could not show it.
+     - high
+     - The header is in PCIe terms: DW address (IOVA[56:2]), DW length,
+       first and last DW byte enables. The slot's 64-bit metadata word keeps
+       DW offset, DW length and both enables, and egress derives the strobes
+       of each DW from them. A zero-length write leaves as one W beat with
+       every strobe low and is ordered and drained as any other write.
+     - ``test=axi``, its opening section: the case above, zero-length writes
+       (also before an invalidation's completion and on a fault), every
+       one-DW enable pattern, sparse two-DW writes in every 8 B lane of a
+       beat, headers outside the rules; ``test=latency`` with a zero-length
+       and a sparse two-DW write; sparse, zero-length and two-DW writes in
+       the random traffic of six more runs. Before the fix ``test=axi``
+       failed with wstrb 0x7 against 0x5 for the case above.

@@ -253,7 +253,7 @@ Ports                                           Pins  Layer  Edge and span (um)
 ``ing_eop``                                                  y 129.8 to 132.0
 ``ing_data``                                    512   M4     notch west edge,
                                                              y 132.8 to 231.0
-``ing_addr``, ``ing_len``, ``ing_domain``       81    M5     notch south edge,
+``ing_dw_addr`` to ``ing_domain`` (header)      85    M5     notch south edge,
                                                              x 199.8 to 272.8
 ``m_axi_wdata``, ``m_axi_wstrb``, W handshake   579   M5     south, x 3.4 to 184.6
 ``m_axi_aw*``, ``m_axi_b*``                     112   M5     south, x 187.9 to 265.9

@@ -102,26 +102,81 @@ ing_ready      out  1      Beat accepted when valid and ready are high. Driven
 ing_sop        in   1      First beat of a write. The header is valid on this beat.
 ing_eop        in   1      Last beat of a write. Not used by the block.
 ing_data       in   512    Beat data, byte *b* on lane *b*.
-ing_addr       in   57     IOVA byte address of the write's first byte.
-ing_len        in   8      Length in bytes minus one (0 to 255).
+ing_dw_addr    in   55     IOVA DW address of the write's first DW (IOVA[56:2]).
+ing_dw_len     in   6      Length in DW minus one (0 to 63, for 1 to 64 DW).
+ing_first_be   in   4      First DW byte enables. Bit *k* enables byte *k* of
+                           the first DW.
+ing_last_be    in   4      Last DW byte enables. Bit *k* enables byte *k* of the
+                           last DW.
 ing_domain     in   16     Domain ID.
 =============  ===  =====  ========================================================
 
 Framing
 -------
 
+The header gives the write in the terms of a PCIe memory write request: the
+DW address, the length in DW and the byte enables of the first and the last
+DW. The IOVA of the first DW is 4 x ``ing_dw_addr``.
+
 A write is framed by its header. The block takes a beat with ``ing_sop``
 high as the first beat of a new write and reads the header on it. The write
-has ((ing_addr[5:0] + ing_len) >> 6) + 1 beats, 1 to 5, counted from the
-address and the length. ``ing_sop`` must be high exactly on the first beat of
-each write. ``ing_eop`` is not checked. A write must not cross a 4 KiB boundary,
-so ing_addr[11:0] + ing_len must not exceed 4,095. A write that breaks either
-rule has no defined outcome.
+has ((ing_dw_addr[3:0] + ing_dw_len) >> 4) + 1 beats, 1 to 5, counted from the
+DW address and the DW length. The byte enables do not change the framing.
+``ing_sop`` must be high exactly on the first beat of each write.
+``ing_eop`` is not checked. A write must not cross a 4 KiB boundary, so
+ing_dw_addr[9:0] + ing_dw_len must not exceed 1,023. A write that breaks
+either rule has no defined outcome.
 
 Byte lanes are address aligned, as on AXI4. Beat *i* of a write carries the
-bytes at IOVA (ing_addr & ~63) + 64 *i* to (ing_addr & ~63) + 64 *i* + 63,
-each on the lane given by its address bits [5:0]. Lanes outside the write are
-passed on W with their strobes low, and their value there is not defined.
+bytes at IOVA (4 x ing_dw_addr & ~63) + 64 *i* to (4 x ing_dw_addr & ~63) +
+64 *i* + 63, each on the lane given by its address bits [5:0]. Lanes outside
+the write's DWs, and the bytes that the enables leave out, are passed on W
+with their strobes low, and their value there is not defined.
+
+Byte enables
+------------
+
+The byte enables follow the PCIe rules for a memory write. The legal headers
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Write
+     - ``ing_first_be``
+     - ``ing_last_be``
+   * - One DW (``ing_dw_len`` = 0)
+     - Any value. 0000 is a zero-length write.
+     - 0000
+   * - Two DW with ``ing_dw_addr[0]`` = 0 (aligned to 8 B)
+     - Any value but 0000
+     - Any value but 0000
+   * - Two DW with ``ing_dw_addr[0]`` = 1, and three to 64 DW
+     - 1111, 1110, 1100 or 1000
+     - 0001, 0011, 0111 or 1111
+
+So a one-DW write and a two-DW write aligned to 8 B may have non-contiguous
+enables, and every other write enables a contiguous range of bytes.
+
+The W strobes follow from the header alone. The bytes of the first DW take
+``ing_first_be``. The bytes of the last DW of a write of two or more DW take
+``ing_last_be``. Every DW between them has all four strobes set.
+
+A zero-length write, one DW with ``ing_first_be`` 0000, is handled as any
+other write. It takes a slot and a sequence number, and it is issued in its
+turn as one AW with ``m_axi_awlen`` 0 and one W beat with every strobe low,
+which AXI4 allows. It drains at its B response, it counts in ``CNT_WRITES``
+and ``CNT_BEATS``, and an invalidation that matches its page completes only
+after its B. A zero-length write whose translation faults is dropped and
+logged as any other.
+
+The block does not check the byte enables. A header that breaks the rules
+above is issued as any other write, with the strobes that the same rule
+gives: ``ing_first_be`` on the first DW, ``ing_last_be`` on the last DW of a
+write of two or more DW, including 0000 and non-contiguous values, and all
+strobes set on the DWs between. On a one-DW write ``ing_last_be`` is not used.
+No error is counted or logged for such a header.
 
 The source may pause between the beats of a write by holding ``ing_valid``
 low. The header inputs are read on the first beat only.
@@ -293,17 +348,23 @@ m_axi_bresp           in   2      OKAY or EXOKAY for success, SLVERR or DECERR f
 Values
 ------
 
-For a write with IOVA *A*, length *n* - 1 and domain *D*, translated to the
-frame *F* (the 4 KiB frame of *A*'s page), the AXI4 values are as follows.
+For a write with DW address *W*, IOVA *A* = 4 *W* of its first DW, DW length
+*n* - 1, first and last byte enables *E0* and *E1*, and domain *D*,
+translated to the frame *F* (the 4 KiB frame of *A*'s page), the AXI4 values
+are as follows.
 
 ====================  ==================================================================
 Signal                Value
 ====================  ==================================================================
-m_axi_awaddr          {F, A[11:0]}. For a 2 MiB page F = {pfn[39:9], A[20:12]}, and for
-                      a 1 GiB page F = {pfn[39:18], A[29:12]}.
-m_axi_awlen           ((A[5:0] + n - 1) >> 6), the same beat count as at ingress.
-m_axi_wstrb           Lane *k* of beat *i* is set when A[5:0] <= 64 *i* + *k* <=
-                      A[5:0] + n - 1.
+m_axi_awaddr          {F, A[11:0]}, the physical address of the first DW, so bits
+                      [1:0] are 0. For a 2 MiB page F = {pfn[39:9], A[20:12]}, and
+                      for a 1 GiB page F = {pfn[39:18], A[29:12]}.
+m_axi_awlen           ((W[3:0] + n - 1) >> 4), the same beat count as at ingress.
+m_axi_wstrb           Lane *k* of beat *i* holds byte *k* & 3 of the write's DW
+                      *d* = 16 *i* + (*k* >> 2) - W[3:0]. It is set when *d* = 0 and
+                      that bit of *E0* is set, when 0 < *d* = *n* - 1 and that bit of
+                      *E1* is set, or when 0 < *d* < *n* - 1. It is low for every
+                      other *d*.
 m_axi_wdata           Beat *i* of the write as it arrived, lane for lane.
 m_axi_wlast           High on beat ``m_axi_awlen`` only.
 m_axi_awuser[33:18]   Epoch, the number of invalidations accepted before the
@@ -811,7 +872,9 @@ Ports                                       Edge
 ==========================================  =====================================
 ``ing_data``, ``ing_valid``, ``ing_ready``  west edge of the north-east notch
 ``ing_sop``, ``ing_eop``                    west edge of the north-east notch
-``ing_addr``, ``ing_len``, ``ing_domain``   south edge of the north-east notch
+``ing_dw_addr``, ``ing_dw_len``             south edge of the north-east notch
+``ing_first_be``, ``ing_last_be``           south edge of the north-east notch
+``ing_domain``                              south edge of the north-east notch
 ``iommu_*``                                 west edge
 ``m_axi_*``                                 south edge
 ``s_axil_*``                                north edge

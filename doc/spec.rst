@@ -36,7 +36,8 @@ Core clock                                  850 MHz (1,176 ps)
 Control clock                               425 MHz (2,352 ps), divided from the
                                             core clock
 Throughput in and out                       one 64 B beat a cycle, 54.4 GB/s
-Write size                                  1 to 256 B, 1 to 5 beats
+Write size                                  1 to 64 DW (0 to 256 B enabled),
+                                            1 to 5 beats
 Transaction slots                           256
 Data lines                                  1,024 lines of 64 B in 4 banks
 Stream table                                ``STREAMS`` entries (8 to 20,
@@ -87,7 +88,9 @@ Data flow
 ---------
 
 A write arrives on the ingress link as one to five 64 B beats. The header on
-the first beat gives the IOVA, the length and the domain. Ingress writes each
+the first beat gives the write as a PCIe memory write request does: the DW
+address, the length in DW, the byte enables of the first and the last DW,
+and the domain. Ingress writes each
 beat into the next line of the line ring and looks up the write's page in the
 stream table. A write whose page is held by a VALID record takes its frame
 number at allocation. A write whose page is being requested waits on the
@@ -147,8 +150,9 @@ Cycle    Unit                   Step
 
 ``m_axi_awvalid`` is first seen high at edge 5 and the first
 ``m_axi_wvalid`` at edge 7, so the counts are 5 and 7 of the 8 allowed. The
-latency run of the top-level testbench measures these two counts on seven
-writes of different offsets, lengths and page sizes. The W path has one spare
+latency run of the top-level testbench measures these two counts on nine
+writes of different offsets, lengths, byte enables and page sizes, a
+zero-length write among them. The W path has one spare
 stage. The floorplan keeps the data macros' read path
 within one cycle so that the spare stage stays free.
 
@@ -169,8 +173,8 @@ Macro                    Count  Use                                 Size (um)
 =======================  =====  ==================================  ==============
 ``fakeram_256x128``      16     data, 4 banks of 4 slices           16.72 x 84.0
 ``fakeregfile_128x64``   2      page tags, even and odd slots       8.36 x 33.6
-``fakeram7_256x34``      1      sequence number and epoch           8.93 x 42.0
-``fakeram_256x64``       1      translated address and length       16.72 x 42.0
+``fakeram7_256x34``      1      sequence lap, epoch, pending bit    8.93 x 42.0
+``fakeram_256x64``       1      address, length and byte enables    16.72 x 42.0
 =======================  =====  ==================================  ==============
 
 The macros have typical-only Liberty views. Sign-off derates them by 10%,
@@ -198,7 +202,8 @@ line slice   [127:0]  ingress, one beat a line   egress W read, ``m_axi_wdata``
 ===========  =======  =========================  ==================================
 
 A beat is stored as it arrives, with byte *b* on lane *b*. No strobes are
-stored. Egress derives them from the write's offset and length. A bank does
+stored. Egress derives them from the write's DW offset, DW length and byte
+enables (section `AW and W fields`_). A bank does
 one access a cycle, and a write has priority over a read in the same bank.
 A read that meets a write in its bank is retried in the next cycle. This
 moves the read off the write's bank, so at a steady rate the two collide
@@ -252,18 +257,18 @@ bits. They are held in flops while the slot is in the metadata window and in
 ``u_slots/u_meta_addr`` and ``u_slots/u_meta_seq`` once it leaves the window
 before issue (section `Slot ring and metadata window`_).
 
-The 64-bit word is laid out as follows. Bits [63:61] are written as 0 and
-are not read.
+The 64-bit word is laid out as follows. Every bit is used.
 
 ==============  =======  ====================================================
 Field           Bits     Reader, output
 ==============  =======  ====================================================
-length          [7:0]    egress, ``m_axi_awlen``, ``m_axi_wstrb``,
+last BE         [3:0]    egress, ``m_axi_wstrb``
+first BE        [7:4]    egress, ``m_axi_wstrb``
+DW length       [13:8]   egress, ``m_axi_awlen``, ``m_axi_wstrb``,
                          ``m_axi_wlast``
-offset          [19:8]   egress, ``m_axi_awaddr[11:0]``, ``m_axi_awlen``,
+DW offset       [23:14]  egress, ``m_axi_awaddr[11:2]``, ``m_axi_awlen``,
                          ``m_axi_wstrb``
-xlat            [59:20]  egress, ``m_axi_awaddr[51:12]``
-pending         [60]     egress, selects resolution through the record
+xlat            [63:24]  egress, ``m_axi_awaddr[51:12]``
 ==============  =======  ====================================================
 
 For a slot that waits on a PENDING record, xlat holds {record[5:0],
@@ -271,13 +276,18 @@ page[17:0]} in its low 24 bits. Egress resolves the frame through the record,
 and the page bits complete it when the record turns out to hold a 2 MiB or
 1 GiB page.
 
-The 34-bit word is laid out as follows.
+The 34-bit word is laid out as follows. Bits [33:27] are written as 0 and
+are not read. Slots are allocated in ring order, one sequence number each,
+so the low eight bits of a slot's sequence number equal its slot index, and
+the word keeps only the high ten bits, the lap. Egress issues the sequence
+number as {lap, slot}.
 
 ==============  =======  ====================================================
 Field           Bits     Reader, output
 ==============  =======  ====================================================
-sequence        [17:0]   egress, ``m_axi_awuser[17:0]``, ``ERR_SEQ``
-epoch           [33:18]  egress, ``m_axi_awuser[33:18]``
+lap             [9:0]    egress, ``m_axi_awuser[17:8]``, ``ERR_SEQ``
+epoch           [25:10]  egress, ``m_axi_awuser[33:18]``
+pending         [26]     egress, selects resolution through the record
 ==============  =======  ====================================================
 
 Flop state
@@ -301,7 +311,7 @@ tag busy, stale, record     32 x 8              response delivery, tag choice,
                                                 ``iommu_treq_tag``
 invalidation parameters     4 x 87              kill, scan, ``iommu_invc_itag``
 mark matrix                 4 x 256             completion, ``iommu_invc_valid``
-metadata window             8 x 95              egress, ``m_axi_aw*``
+metadata window             8 x 91              egress, ``m_axi_aw*``
 W output register and skid  4 x 577             ``m_axi_wdata``, ``m_axi_wstrb``,
                                                 ``m_axi_wlast``
 dropped writes              256                 drain order, ``LAST_SEQ``
@@ -760,14 +770,28 @@ The fields of AW and W are derived as follows.
 ==================  ==========================================================
 Signal              Value
 ==================  ==========================================================
-``m_axi_awaddr``    {frame[39:0], offset[11:0]}, the physical address of the
-                    first byte
-``m_axi_awlen``     ((offset[5:0] + length) >> 6), the beat count minus one
+``m_axi_awaddr``    {frame[39:0], DW offset[9:0], 00}, the physical address of
+                    the first DW
+``m_axi_awlen``     ((DW offset[3:0] + DW length) >> 4), the beat count minus
+                    one
 ``m_axi_awuser``    {epoch[15:0], sequence[17:0]}
-``m_axi_wstrb``     lane *k* of beat *i* is set when offset[5:0] <= 64 *i* +
-                    *k* <= offset[5:0] + length
+``m_axi_wstrb``     per DW of the beat: the first BE on the write's first DW,
+                    the last BE on the last DW of a write of two or more DW,
+                    all four strobes on each DW between, none outside the
+                    write
 ``m_axi_wlast``     high on beat ``m_axi_awlen``
 ==================  ==========================================================
+
+Each write command in egress carries the DW lane of the write's first DW
+(DW offset[3:0]) and of its last DW ((DW offset[3:0] + DW length)[3:0]) with
+the two byte enables. For each beat the strobe logic forms the mask of the
+write's DWs from the two lanes, on the first and the last beat only, and
+puts the first BE on the first DW and the last BE on the last DW. On a
+one-DW write the two lanes are equal and the first BE wins, so the last BE
+is not used. The logic works from the registers that hold the beat's read
+request at the bank, in parallel with the bank read multiplexer, so it adds
+no stage. A zero-length write needs no logic of its own: its one DW takes
+the first BE 0000, and its beat leaves with every strobe low.
 
 Drain
 -----
@@ -1237,9 +1261,10 @@ by name.
    * - ``ing_data``, ``ing_valid``, ``ing_ready``, ``ing_sop``, ``ing_eop``
      - notch west edge (x 192, y 125 to 228)
      - 516
-   * - ``ing_addr``, ``ing_len``, ``ing_domain``
+   * - ``ing_dw_addr``, ``ing_dw_len``, ``ing_first_be``, ``ing_last_be``,
+       ``ing_domain``
      - notch south edge (y 125, x 192 to 320)
-     - 81
+     - 85
    * - ``iommu_*``
      - west edge
      - 196
