@@ -254,7 +254,7 @@ Ports                                           Pins  Layer  Edge and span (um)
 ``ing_data``                                    512   M4     notch west edge,
                                                              y 132.8 to 231.0
 ``ing_dw_addr`` to ``ing_domain`` (header)      85    M5     notch south edge,
-                                                             x 199.8 to 272.8
+                                                             x 200.0 to 272.6
 ``m_axi_wdata``, ``m_axi_wstrb``, W handshake   579   M5     south, x 3.4 to 184.6
 ``m_axi_aw*``, ``m_axi_b*``                     112   M5     south, x 187.9 to 265.9
 ``iommu_inv_*``, ``iommu_invc_*``               77    M4     west, y 2.7 to 21.0

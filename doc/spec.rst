@@ -952,9 +952,9 @@ Stream count
 ``STREAMS`` is 8. The first synthesis at 16 streams counted 60,489 cells, 21%
 over the planned 50,000, and the stream table alone held 20,181 of them,
 about 1,250 cells a stream. Eight streams bring the block nearest the plan.
-At 8 streams the netlist holds 52,146 cells, or 47,371 without buffers and
+At 8 streams the netlist holds 53,283 cells, or 48,341 without buffers and
 tie cells, with 9,936 flops and 77 clock gates. The standard cells take
-6,447 um2 and the macros 24,110 um2.
+6,554 um2 and the macros 24,110 um2.
 
 Eight entries limit traffic that spreads over many pages at once. A lookup
 that misses is refused while every entry has a waiting write. The translate
