@@ -165,8 +165,8 @@ The W strobes follow from the header alone. The bytes of the first DW take
 
 A zero-length write, one DW with ``ing_first_be`` 0000, is handled as any
 other write. It takes a slot and a sequence number, and it is issued in its
-turn as one AW with ``m_axi_awlen`` 0 and one W beat with every strobe low,
-which AXI4 allows. It drains at its B response, it counts in ``CNT_WRITES``
+turn as one AW with ``m_axi_awlen`` 0 and the address of its DW, and one W
+beat with every strobe low, which AXI4 allows. It drains at its B response, it counts in ``CNT_WRITES``
 and ``CNT_BEATS``, and an invalidation that matches its page completes only
 after its B. A zero-length write whose translation faults is dropped and
 logged as any other.
@@ -356,9 +356,10 @@ are as follows.
 ====================  ==================================================================
 Signal                Value
 ====================  ==================================================================
-m_axi_awaddr          {F, A[11:0]}, the physical address of the first DW, so bits
-                      [1:0] are 0. For a 2 MiB page F = {pfn[39:9], A[20:12]}, and
-                      for a 1 GiB page F = {pfn[39:18], A[29:12]}.
+m_axi_awaddr          {F, A[11:2], *b*}, the physical address of the first byte,
+                      where *b* is the lowest set bit of *E0*, or 0 when *E0* is
+                      0000. For a 2 MiB page F = {pfn[39:9], A[20:12]}, and for a
+                      1 GiB page F = {pfn[39:18], A[29:12]}.
 m_axi_awlen           ((W[3:0] + n - 1) >> 4), the same beat count as at ingress.
 m_axi_wstrb           Lane *k* of beat *i* holds byte *k* & 3 of the write's DW
                       *d* = 16 *i* + (*k* >> 2) - W[3:0]. It is set when *d* = 0 and

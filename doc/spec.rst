@@ -263,7 +263,7 @@ The 64-bit word is laid out as follows. Every bit is used.
 Field           Bits     Reader, output
 ==============  =======  ====================================================
 last BE         [3:0]    egress, ``m_axi_wstrb``
-first BE        [7:4]    egress, ``m_axi_wstrb``
+first BE        [7:4]    egress, ``m_axi_wstrb``, ``m_axi_awaddr[1:0]``
 DW length       [13:8]   egress, ``m_axi_awlen``, ``m_axi_wstrb``,
                          ``m_axi_wlast``
 DW offset       [23:14]  egress, ``m_axi_awaddr[11:2]``, ``m_axi_awlen``,
@@ -770,8 +770,9 @@ The fields of AW and W are derived as follows.
 ==================  ==========================================================
 Signal              Value
 ==================  ==========================================================
-``m_axi_awaddr``    {frame[39:0], DW offset[9:0], 00}, the physical address of
-                    the first DW
+``m_axi_awaddr``    {frame[39:0], DW offset[9:0], lowest set bit of the first
+                    BE}, the physical address of the first byte; a
+                    zero-length write gives its DW's address
 ``m_axi_awlen``     ((DW offset[3:0] + DW length) >> 4), the beat count minus
                     one
 ``m_axi_awuser``    {epoch[15:0], sequence[17:0]}

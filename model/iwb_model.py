@@ -76,6 +76,12 @@ class Header:
         """Byte address of the first DW."""
         return self.dw_addr << 2
 
+    @property
+    def start(self):
+        """Byte address of the first enabled byte of the first DW; the DW's address when none is."""
+        lowest = (self.first_be & -self.first_be).bit_length() - 1
+        return self.iova + max(lowest, 0)
+
 
 def header(addr, length):
     """Header of the contiguous bytes addr to addr + length, as a PCIe requester forms it."""
@@ -620,7 +626,7 @@ class Iwb:
                 slot.frame = physical_address(result[1], result[2], slot.tag_page << 12) >> 12
                 slot.size = result[2]
             slot.issued = True
-            slot.address = (slot.frame << 12) | (slot.header.iova & 0xFFF)
+            slot.address = (slot.frame << 12) | (slot.header.start & 0xFFF)
             return AxiWrite(slot.address, beat_count(slot.header.dw_addr, slot.header.dw_len) - 1, slot.epoch,
                             slot.seq, strobes(slot.header), payload(slot.seed, slot.header.dw_len),
                             slot.seed, slot.domain, slot.header.iova, slot.size)

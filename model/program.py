@@ -251,7 +251,7 @@ def expected_writes(program):
 
 def expect_one(at_start, at_write, after, changes, inval_numbers, program, seq, domain, write, seed, bresp):
     """A mapping may appear before a write; one that changes later needs an invalidation."""
-    iova = write.iova
+    iova = write.start
     now = at_write.address(domain, iova)[0]
     new, new_size = after.address(domain, iova)
     beats = m.strobes(write)

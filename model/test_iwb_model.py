@@ -63,6 +63,12 @@ class Framing(unittest.TestCase):
         self.assertEqual(m.strobes(m.Header(0x400, 0, 0b0011, 0b1100)), [0b0011])
         self.assertEqual(m.strobes(m.Header(0x400, 2, 0b0000, 0b1111)), [0xFF0])
 
+    def test_start(self):
+        self.assertEqual(m.Header(0x400, 0, 0b0101, 0).start, 0x1000)
+        self.assertEqual(m.Header(0x400, 0, 0b1100, 0).start, 0x1002)
+        self.assertEqual(m.Header(0x401, 0, 0b0000, 0).start, 0x1004)
+        self.assertEqual(m.header(0x1003, 9).start, 0x1003)
+
     def test_data(self):
         self.assertEqual(m.mix64(0), 0xE220A8397B1DCDAF)
         self.assertEqual(len(m.payload(7, 63)), 256)

@@ -157,6 +157,7 @@ module iwb_egress
   logic [PAGE_W-1:0]  fault_page;
   logic [6:0]         end_dword;
   logic [2:0]         beats_minus_one;
+  logic [1:0]         first_byte;
 
   // A resolution is used in the cycle it arrives, or later from its register.
   assign issue_ready = iss_valid && (!iss_pending || resolved_q || resolve_end);
@@ -179,6 +180,17 @@ module iwb_egress
   assign end_dword = {3'b000, iss_dw_offset[3:0]} + {1'b0, iss_dw_len};
   assign beats_minus_one = end_dword[6:4];
 
+  // first enabled byte; a zero-length write keeps its DW address
+  always_comb begin
+    casez (iss_first_be)
+      4'b???1: first_byte = 2'd0;
+      4'b??10: first_byte = 2'd1;
+      4'b?100: first_byte = 2'd2;
+      4'b1000: first_byte = 2'd3;
+      default: first_byte = 2'd0;
+    endcase
+  end
+
   // ==========================================================================
   // Write address channel
   // ==========================================================================
@@ -197,7 +209,7 @@ module iwb_egress
   assign aw_push = pop && !drop;
   assign aw_room = !aw_skid_valid_q;
   assign aw_out_free = !aw_out_valid_q || m_axi_awready;
-  assign aw_entry = {frame, iss_dw_offset, 2'b00, 5'b00000, beats_minus_one, iss_epoch, iss_seq};
+  assign aw_entry = {frame, iss_dw_offset, first_byte, 5'b00000, beats_minus_one, iss_epoch, iss_seq};
 
   always_ff @(posedge clk) begin
     if (port_rst || logic_rst) begin
