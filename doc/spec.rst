@@ -953,9 +953,9 @@ Stream count
 ``STREAMS`` is 8. The first synthesis at 16 streams counted 60,489 cells, 21%
 over the planned 50,000, and the stream table alone held 20,181 of them,
 about 1,250 cells a stream. Eight streams bring the block nearest the plan.
-At 8 streams the netlist holds 53,283 cells, or 48,341 without buffers and
-tie cells, with 9,936 flops and 77 clock gates. The standard cells take
-6,554 um2 and the macros 24,110 um2.
+At 8 streams the netlist holds 52,859 cells, or 47,915 without buffers and
+tie cells, with 9,940 flops and 77 clock gates. The standard cells take
+6,491 um2 and the macros 24,110 um2.
 
 Eight entries limit traffic that spreads over many pages at once. A lookup
 that misses is refused while every entry has a waiting write. The translate
@@ -1319,7 +1319,7 @@ clock domain only, so no chain crosses between core_clk and cfg_clk. Chains
 domain holds only the control registers, the AXI4-Lite slave and its reset
 flops, 72 flops at synthesis, so its chain cannot be balanced with the core
 chains. The 15 core chains share the other flops, about 660 each at the
-synthesized count of 9,936 flops, and the longest of them sets the shift
+synthesized count of 9,940 flops, and the longest of them sets the shift
 time.
 
 The project's scan script runs after floorplanning. It replaces every

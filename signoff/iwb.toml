@@ -73,7 +73,12 @@ reason = "scan chains are stitched after placement"
 [[allow]]
 what   = "unread_input"
 names  = ["ing_eop"]
-reason = "framing follows from the header's address and length"
+reason = "framing follows from the header's DW address and DW length"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]"]
+reason = "SLVERR and DECERR differ from OKAY and EXOKAY in bit 1 alone"
 
 [[allow]]
 what   = "unread_input"
