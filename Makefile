@@ -40,7 +40,7 @@ define stage
 endef
 
 .PHONY: kit synth floorplan global_place place place-report cts global_route route final ci-flow early \
-  clean-flow test ci
+  clean-flow test ci measure measure-negative views
 
 # ----------------------------------------------------------------------------
 # Kit: cell lists and RC table from the installed ASAP7 kit
@@ -164,6 +164,208 @@ FINAL_SETTINGS = PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/iwb/route/pre_final_r
 final: route
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) $(FINAL_SETTINGS) do-finish do-gds)
+
+# ----------------------------------------------------------------------------
+# Measurements of the specification's targets
+# ----------------------------------------------------------------------------
+
+# The scripts read the flow's results, or another run's when RESULTS is
+# given on the command line; that run is then not rebuilt here. MEASURE_RUN
+# names the run in each report.
+MEASURE_DEPENDS = $(if $(filter command line,$(origin RESULTS)),kit,final)
+MEASURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+MEASURE = $(WORK_HOME)/reports/measure
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')
+KIT_MARGIN = $(shell sed -n 's/^$(1)_SETUP_MARGIN *= *//p' flow/kit/asap7/kit.mk)
+
+# The specification's limits
+UTILIZATION_TARGET_PCT = 52
+SLVT_LIMIT_PCT         = 35
+TREE_OFFSET_LIMIT_PS   = 30
+DELAY_LIMIT_PCT        = 8
+CAPACITANCE_LIMIT_PCT  = 10
+CAPACITANCE_SHARE_PCT  = 90
+WORST_COUNT            = 1000
+LONG_NET_UM            = 50
+
+# Runs command $(2), which writes report $(1).txt and detail $(3), and
+# copies them (or, if it wrote no report, the end of its log) to
+# runs/measure, keeping the command's exit status
+define measure
+	@mkdir -p $(MEASURE) runs/measure
+	@rm -f $(MEASURE)/$(1).txt $(3)
+	@$(2) > $(MEASURE)/$(1).log 2>&1; status=$$?; \
+	if [ -s $(MEASURE)/$(1).txt ]; then cp $(MEASURE)/$(1).txt $(3) runs/measure/; \
+	else { echo "$(1): no report, exit status $$status"; tail -n 3 $(MEASURE)/$(1).log; } > runs/measure/$(1).txt; fi; \
+	cat runs/measure/$(1).txt; exit $$status
+endef
+
+MEASURE_TARGETS = measure-utilization measure-vt measure-clocks measure-rc measure-margins
+MEASURE_REPORTS = utilization vt_share clock_tree rc_correlation stage_margins
+.PHONY: $(MEASURE_TARGETS) measure-slack-place measure-slack-cts measure-slack-route measure-rc-sessions
+
+# Every script runs, and the target fails if any of them failed. A report
+# whose sessions failed before it is replaced by a line that says so, so
+# that no earlier report stays in runs/measure.
+measure: $(MEASURE_DEPENDS)
+	@for report in $(MEASURE_REPORTS); do rm -f runs/measure/$$report.txt; done
+	@$(MAKE) --no-print-directory -k $(MEASURE_TARGETS); status=$$?; \
+	for report in $(MEASURE_REPORTS); do [ -f runs/measure/$$report.txt ] || \
+	  echo "$$report: not measured, a session before it failed" > runs/measure/$$report.txt; done; \
+	exit $$status
+
+measure-utilization: $(MEASURE_DEPENDS)
+	$(call measure,utilization, \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FINAL_ODB=$(RESULTS)/6_final.odb \
+	  TARGET_PCT=$(UTILIZATION_TARGET_PCT) RUN="$(MEASURE_RUN)" OUT=$(MEASURE)/utilization.txt \
+	  $(OPENROAD) flow/iwb/reports/utilization.tcl)
+
+measure-vt: $(MEASURE_DEPENDS)
+	$(call measure,vt_share, \
+	  ODB=$(RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) RUN="$(MEASURE_RUN)" \
+	  OUT=$(MEASURE)/vt_share.txt $(OPENROAD) flow/iwb/reports/vt_share.tcl)
+
+# Clock report per corner, the limit applied to the offset between the trees
+CLOCK_TREE = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc \
+  CORNERS="slow fast" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" RUN="$(MEASURE_RUN)"
+
+measure-clocks: $(MEASURE_DEPENDS)
+	$(call measure,clock_tree, \
+	  $(CLOCK_TREE) OFFSET_LIMIT_PS=$(TREE_OFFSET_LIMIT_PS) OUT=$(MEASURE)/clock_tree.txt \
+	  DETAIL=$(MEASURE)/clock_tree_detail.txt $(OPENROAD) flow/iwb/reports/clock_tree.tcl, \
+	  $(MEASURE)/clock_tree_detail.txt)
+
+# Endpoint slack at each stage, then the losses between stages
+ENDPOINT_SLACK = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl
+
+measure-slack-place: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)
+	@echo "endpoint slack, placement"
+	@STAGE=place ODB=$(RESULTS)/3_place.odb OUT=$(MEASURE)/slack_place.txt $(ENDPOINT_SLACK) \
+	  $(OPENROAD) flow/iwb/reports/endpoint_slack.tcl > $(MEASURE)/slack_place.log 2>&1
+
+measure-slack-cts: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)
+	@echo "endpoint slack, clock tree"
+	@STAGE=cts ODB=$(RESULTS)/4_cts.odb OUT=$(MEASURE)/slack_cts.txt $(ENDPOINT_SLACK) \
+	  $(OPENROAD) flow/iwb/reports/endpoint_slack.tcl > $(MEASURE)/slack_cts.log 2>&1
+
+measure-slack-route: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)
+	@echo "endpoint slack, routed"
+	@STAGE=route ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(MEASURE)/slack_route.txt \
+	  $(ENDPOINT_SLACK) $(OPENROAD) flow/iwb/reports/endpoint_slack.tcl > $(MEASURE)/slack_route.log 2>&1
+
+STAGE_MARGINS = PLACE_MARGIN_PS=$(call KIT_MARGIN,PLACE) CTS_MARGIN_PS=$(call KIT_MARGIN,CTS) \
+  ENDPOINTS=$(WORST_COUNT) RUN="$(MEASURE_RUN)"
+
+measure-margins: measure-slack-place measure-slack-cts measure-slack-route
+	$(call measure,stage_margins, \
+	  $(STAGE_MARGINS) OUT=$(MEASURE)/stage_margins.txt tclsh flow/iwb/reports/stage_margins.tcl \
+	  $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(MEASURE)/slack_route.txt)
+
+# Extracted session on the routed design, estimated session on the global
+# route, then the comparison
+RC_SESSION = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" $(OPENROAD) flow/kit/asap7/rc_correlation.tcl
+RC_LIMITS = DELAY_LIMIT_PCT=$(DELAY_LIMIT_PCT) CAPACITANCE_LIMIT_PCT=$(CAPACITANCE_LIMIT_PCT) \
+  CAPACITANCE_SHARE_PCT=$(CAPACITANCE_SHARE_PCT) RUN="$(MEASURE_RUN)"
+
+measure-rc-sessions: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)/rc
+	@echo "wire delays and capacitances, extracted and estimated"
+	@PARASITICS=extracted ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef DIR=$(MEASURE)/rc \
+	  PATHS=$(WORST_COUNT) MIN_LENGTH_UM=$(LONG_NET_UM) $(RC_SESSION) > $(MEASURE)/rc/extracted.log 2>&1
+	@PARASITICS=estimated ODB=$(RESULTS)/5_1_grt.odb LAYER_RC=$(KIT_BUILD)/layer_rc.tcl DIR=$(MEASURE)/rc \
+	  $(RC_SESSION) > $(MEASURE)/rc/estimated.log 2>&1
+
+measure-rc: measure-rc-sessions
+	$(call measure,rc_correlation, \
+	  $(RC_LIMITS) python3 flow/kit/asap7/rc_correlation.py $(MEASURE)/rc $(KIT_BUILD)/layer_rc.tcl \
+	  $(RESULTS)/6_final.spef $(MEASURE)/rc_correlation.txt $(MEASURE)/rc_correlation_layers.txt, \
+	  $(MEASURE)/rc_correlation_layers.txt)
+
+# ----------------------------------------------------------------------------
+# Each measurement on a bad input: every script must fail
+# ----------------------------------------------------------------------------
+
+# The bad inputs are made here from the same results and from the stage
+# slack and extracted files of the measurements. The record goes to
+# runs/measure/negative.txt.
+NEGATIVE = $(MEASURE)/negative
+
+# Runs command $(2) on the bad input described by $(1) and passes only when
+# the command fails. The record holds its exit status and its report $(3),
+# or the first line of its log where it wrote no report.
+define expect_failure
+	@rm -f $(3)
+	@$(2) > $(NEGATIVE)/last.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then verdict="failed as it must"; else verdict="PASSED ON A BAD INPUT"; fi; \
+	{ echo "$(1): exit status $$status, $$verdict"; \
+	  if [ -s $(3) ]; then cat $(3); else head -n 1 $(NEGATIVE)/last.log; fi | sed 's/^/    /'; echo; \
+	} | tee -a $(NEGATIVE)/negative.txt; \
+	[ $$status -ne 0 ]
+endef
+
+measure-negative: measure-slack-place measure-slack-cts measure-slack-route measure-rc-sessions
+	@rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)/rc runs/measure
+	@printf "Measurements on bad inputs, $(MEASURE_RUN)\n\n" > $(NEGATIVE)/negative.txt
+	$(call expect_failure,utilization with a target of 40%, \
+	  FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FINAL_ODB=$(RESULTS)/6_final.odb TARGET_PCT=40 \
+	  RUN="$(MEASURE_RUN)" OUT=$(NEGATIVE)/utilization.txt $(OPENROAD) flow/iwb/reports/utilization.tcl, \
+	  $(NEGATIVE)/utilization.txt)
+	$(call expect_failure,SLVT share with a limit of 0%, \
+	  ODB=$(RESULTS)/6_final.odb SLVT_LIMIT_PCT=0 RUN="$(MEASURE_RUN)" OUT=$(NEGATIVE)/vt_share.txt \
+	  $(OPENROAD) flow/iwb/reports/vt_share.tcl, \
+	  $(NEGATIVE)/vt_share.txt)
+	$(call expect_failure,clock trees with an offset limit of 0 ps, \
+	  $(CLOCK_TREE) OFFSET_LIMIT_PS=0 OUT=$(NEGATIVE)/clock_tree.txt DETAIL=$(NEGATIVE)/clock_detail.txt \
+	  $(OPENROAD) flow/iwb/reports/clock_tree.tcl, \
+	  $(NEGATIVE)/clock_tree.txt)
+	head -c 20000 $(MEASURE)/slack_cts.txt > $(NEGATIVE)/slack_cts.txt
+	$(call expect_failure,stage margins with the clock tree stage's slack file cut at 20 kB, \
+	  $(STAGE_MARGINS) OUT=$(NEGATIVE)/stage_margins.txt tclsh flow/iwb/reports/stage_margins.tcl \
+	  $(MEASURE)/slack_place.txt $(NEGATIVE)/slack_cts.txt $(MEASURE)/slack_route.txt, \
+	  $(NEGATIVE)/stage_margins.txt)
+	cp $(MEASURE)/rc/*_extracted.* $(NEGATIVE)/rc/
+	awk '/^set_layer_rc -layer/ { $$5 = $$5 * 2.5; $$7 = $$7 * 2.5 } { print }' $(KIT_BUILD)/layer_rc.tcl \
+	  > $(NEGATIVE)/rc/layer_rc.tcl
+	@PARASITICS=estimated ODB=$(RESULTS)/5_1_grt.odb LAYER_RC=$(NEGATIVE)/rc/layer_rc.tcl DIR=$(NEGATIVE)/rc \
+	  $(RC_SESSION) > $(NEGATIVE)/rc/estimated.log 2>&1
+	$(call expect_failure,RC correlation with every layer's R and C scaled by 2.5, \
+	  $(RC_LIMITS) python3 flow/kit/asap7/rc_correlation.py $(NEGATIVE)/rc $(NEGATIVE)/rc/layer_rc.tcl \
+	  $(RESULTS)/6_final.spef $(NEGATIVE)/rc_correlation.txt $(NEGATIVE)/rc_layers.txt, \
+	  $(NEGATIVE)/rc_correlation.txt)
+	@echo "Every measurement failed on its bad input." | tee -a $(NEGATIVE)/negative.txt
+	cp $(NEGATIVE)/negative.txt runs/measure/negative.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own. The kit
+# has one extraction rule set, so both corners' SPEF are the same file.
+VIEWS = $(PROJECT_ROOT)/build/views
+
+views: $(MEASURE_DEPENDS)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
+	cp $(RESULTS)/6_final.gds $(VIEWS)/iwb.gds
+	for corner in slow fast; do cp $(RESULTS)/6_final.spef $(VIEWS)/iwb_$$corner.spef || exit 1; done
+	@echo "LEF abstract and netlist"
+	@ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS)/iwb.lef NETLIST=$(VIEWS)/iwb.v \
+	  $(OPENROAD) flow/iwb/views/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1
+	@echo "functional-mode constraints"
+	@ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" \
+	  OUT=$(VIEWS)/iwb.sdc $(OPENROAD) flow/iwb/views/constraints.tcl > $(VIEWS)/logs/constraints.log 2>&1
+	@echo "timing model, slow corner"
+	@CORNER=slow LIB_FILES="$(SLOW_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  SDC=$(VIEWS)/iwb.sdc WORK=$(VIEWS)/work OUT=$(VIEWS)/iwb_slow.lib \
+	  $(OPENROAD) flow/iwb/views/timing_model.tcl > $(VIEWS)/logs/timing_model_slow.log 2>&1
+	@echo "timing model, fast corner"
+	@CORNER=fast LIB_FILES="$(FAST_LIBS)" ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  SDC=$(VIEWS)/iwb.sdc WORK=$(VIEWS)/work OUT=$(VIEWS)/iwb_fast.lib \
+	  $(OPENROAD) flow/iwb/views/timing_model.tcl > $(VIEWS)/logs/timing_model_fast.log 2>&1
+	ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the flow through global placement

@@ -1,0 +1,48 @@
+# ============================================================================
+# endpoint_slack.tcl -- setup slack of every endpoint, stage margin removed
+# ============================================================================
+
+# Inputs from the environment: STAGE (place, cts or route), ODB, SDC,
+# LIB_FILES (slow corner), LAYER_RC, SPEF (route only), OUT.
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+
+# The flow's constraints with a stage margin of none
+set ::env(STAGE_SETUP_MARGIN) 0
+if {$::env(STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+source $::env(SDC)
+
+# Parasitics of the stage
+if {$::env(STAGE) eq "route"} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(LAYER_RC)
+  estimate_parasitics -placement
+}
+
+# One path for each constrained endpoint, worst first
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1 -sort_by_slack]
+if {[llength $ends] == 0} {
+  error "$::env(ODB): no constrained setup endpoint"
+}
+
+set report [open $::env(OUT) w]
+puts $report "# stage $::env(STAGE), setup slack in ps without the stage margin, slow corner"
+puts $report "# database $::env(ODB)"
+set seen [dict create]
+foreach end $ends {
+  set name [get_full_name [$end pin]]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  puts $report [format "%-80s %10.2f" $name [expr {1e12 * [$end slack]}]]
+}
+puts $report "# end, [dict size $seen] endpoints"
+close $report
