@@ -290,8 +290,8 @@ measure-rc: measure-rc-sessions
 # ----------------------------------------------------------------------------
 
 # The bad inputs are made here from the same results and from the stage
-# slack and extracted files of the measurements. The record goes to
-# runs/measure/negative.txt.
+# slack and RC files that make measure left, so it runs after that. The
+# record goes to runs/measure/negative.txt.
 NEGATIVE = $(MEASURE)/negative
 
 # Runs command $(2) on the bad input described by $(1) and passes only when
@@ -307,7 +307,10 @@ define expect_failure
 	[ $$status -ne 0 ]
 endef
 
-measure-negative: measure-slack-place measure-slack-cts measure-slack-route measure-rc-sessions
+measure-negative: $(MEASURE_DEPENDS)
+	@for file in slack_place.txt slack_cts.txt slack_route.txt rc/paths_estimated.txt; do \
+	  [ -s $(MEASURE)/$$file ] || { echo "$(MEASURE)/$$file is missing: run make measure first"; exit 1; }; \
+	done
 	@rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)/rc runs/measure
 	@printf "Measurements on bad inputs, $(MEASURE_RUN)\n\n" > $(NEGATIVE)/negative.txt
 	$(call expect_failure,utilization with a target of 40%, \
@@ -336,6 +339,14 @@ measure-negative: measure-slack-place measure-slack-cts measure-slack-route meas
 	  $(RC_LIMITS) python3 flow/kit/asap7/rc_correlation.py $(NEGATIVE)/rc $(NEGATIVE)/rc/layer_rc.tcl \
 	  $(RESULTS)/6_final.spef $(NEGATIVE)/rc_correlation.txt $(NEGATIVE)/rc_layers.txt, \
 	  $(NEGATIVE)/rc_correlation.txt)
+	@mkdir -p $(NEGATIVE)/rc_cut
+	cp $(MEASURE)/rc/*_extracted.* $(MEASURE)/rc/nets_estimated.txt $(MEASURE)/rc/lengths_estimated.csv \
+	  $(NEGATIVE)/rc_cut/
+	head -c 300000 $(MEASURE)/rc/paths_estimated.txt > $(NEGATIVE)/rc_cut/paths_estimated.txt
+	$(call expect_failure,RC correlation with the estimated paths file cut at 300 kB, \
+	  $(RC_LIMITS) python3 flow/kit/asap7/rc_correlation.py $(NEGATIVE)/rc_cut $(KIT_BUILD)/layer_rc.tcl \
+	  $(RESULTS)/6_final.spef $(NEGATIVE)/rc_cut.txt $(NEGATIVE)/rc_cut_layers.txt, \
+	  $(NEGATIVE)/rc_cut.txt)
 	@echo "Every measurement failed on its bad input." | tee -a $(NEGATIVE)/negative.txt
 	cp $(NEGATIVE)/negative.txt runs/measure/negative.txt
 

@@ -28,12 +28,12 @@ proc read_slacks {file_name} {
     }
     set fields [regexp -all -inline {\S+} $line]
     if {$closed || [llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
-      error "$file_name: unparsed line: $line"
+      error "[file tail $file_name]: unparsed line: $line"
     }
     dict set slacks [lindex $fields 0] [lindex $fields 1]
   }
   if {!$closed || $count != [dict size $slacks]} {
-    error "$file_name: truncated, no closing count or a count that differs"
+    error "[file tail $file_name]: truncated, no closing count or a count that differs"
   }
   return $slacks
 }
