@@ -309,14 +309,14 @@ class Ordering(unittest.TestCase):
     def test_write_waiting_for_room_sees_invalidation(self):
         for page in range(4):
             self.pages.map(2, 0x200 + page, m.SIZE_4K, 0x700 + page)
-        self.iwb.write(1, 0x100000, 63, 1)
+        self.iwb.write(1, m.header(0x100000, 63), 1)
         self.serve()
         self.iwb.issue()
         self.iwb.drain()
 
         # every slot issued and waiting for B, none on page 0x100
         for index in range(m.SLOTS):
-            self.iwb.write(2, 0x200000 + 64 * index, 63, 10 + index)
+            self.iwb.write(2, m.header(0x200000 + 64 * index, 63), 10 + index)
             self.serve()
         while self.iwb.issue() is not None:
             pass
@@ -330,7 +330,7 @@ class Ordering(unittest.TestCase):
         self.assertIs(self.iwb.completion(), inval)
         self.iwb.drain()
         self.assertTrue(self.iwb.room())
-        slot = self.iwb.write(1, 0x100040, 63, 2)
+        slot = self.iwb.write(1, m.header(0x100040, 63), 2)
         self.assertEqual(slot.epoch, inval.number)
         self.assertIsNotNone(slot.record)
         self.serve()
