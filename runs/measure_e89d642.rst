@@ -158,3 +158,26 @@ typical corner. The capacitance comparison counts coupling capacitance to
 ground, as the timer does. Skew and insertion delay have no limit in the
 specification. The offset limit of 30 ps between the trees is the project's
 own.
+
+7. Calibrated table
+===================
+
+The kit's table then took via resistance at twice the platform's values and
+layer resistance at 1.25 times the rules' value on M1 to M7, with the
+fitted capacitance factors above (flow/kit/asap7/layer_rc.tcl). The
+estimated session was run again on the same global routes with the new
+table (runs/measure/rc_correlation_calibrated.txt).
+
+=====================================  ============  ================  ======
+Target                                 Limit         Measured          Result
+=====================================  ============  ================  ======
+Median wire delay, estimate / RCX      within 8%     0.978             PASS
+Long nets with capacitance within 10%  at least 90%  30.4%             FAIL
+=====================================  ============  ================  ======
+
+The capacitance ratio of the long nets spreads from 0.73 at the first
+decile to 1.23 at the ninth, around a median of 0.90. No factor per layer
+narrows that spread, since it comes from the neighbours of each wire, so
+the capacitance target stays open with this cause. The calibrated table
+moves every stage's estimate from placement on, and takes effect in the
+next flow run.

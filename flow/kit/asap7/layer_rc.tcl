@@ -7,16 +7,23 @@
 # Resistance is the rules' RESOVER value of each layer. Capacitance is the
 # mean of two patterns between the layers below and above: neighbours on both
 # adjacent tracks, and neighbours one free track away. Each layer's result is
-# scaled by its correlation factor against OpenRCX extraction.
+# scaled by its correlation factor against OpenRCX extraction, and via
+# resistance by one factor for all cuts.
 
 lassign $argv rules_file platform_rc output_file
 
 # Correlation factors against OpenRCX, resistance and capacitance
+# Detailed routes of the routed block at e89d642 had 1.97 times the global
+# routes' vias and 58% more length on M2, so the global-route estimate of
+# wire delay was 0.70 of extraction. Layer resistance is raised by 1.25 and
+# via resistance doubled for that; capacitance factors are the per-layer fit
+# of extraction on the routed lengths (runs/measure_e89d642.rst).
 set correlation {
-  M1 {1.00 1.00}  M2 {1.00 1.00}  M3 {1.00 1.00}
-  M4 {1.00 1.00}  M5 {1.00 1.00}  M6 {1.00 1.00}
-  M7 {1.00 1.00}  M8 {1.00 1.00}  M9 {1.00 1.00}
+  M1 {1.25 1.00}  M2 {1.25 1.01}  M3 {1.25 1.08}
+  M4 {1.25 0.90}  M5 {1.25 1.03}  M6 {1.25 0.83}
+  M7 {1.25 0.87}  M8 {1.00 1.00}  M9 {1.00 1.00}
 }
+set via_factor 2.0
 
 set channel [open $rules_file]
 set lines [split [read $channel] "\n"]
@@ -98,11 +105,11 @@ foreach {layer resistance capacitance} $table {
     $layer $resistance $capacitance]
 }
 
-# Via resistances as the platform gives them
+# Via resistances of the platform, scaled by the via factor
 set platform_channel [open $platform_rc]
 foreach line [split [read $platform_channel] "\n"] {
-  if {[string match "set_layer_rc -via *" $line]} {
-    puts $channel $line
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+    puts $channel [format "set_layer_rc -via %-3s -resistance %.5e" $via [expr {$resistance * $via_factor}]]
   }
 }
 close $platform_channel
