@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth floorplan global_place place place-report cts global_route route final ci-flow early \
+.PHONY: kit synth floorplan global_place place place-report cts global_route route eco final ci-flow early \
   clean-flow test ci measure measure-negative views
 
 # ----------------------------------------------------------------------------
@@ -143,7 +143,7 @@ cts: place
 # ----------------------------------------------------------------------------
 
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl
-FINAL_INPUTS = $(STAMPS)/route flow/iwb/route/pre_final_report.tcl flow/iwb/route/final_report.tcl \
+FINAL_INPUTS = $(STAMPS)/eco flow/iwb/route/pre_final_report.tcl flow/iwb/route/final_report.tcl \
   flow/iwb/reports/clock_report.tcl
 
 global_route: cts
@@ -155,13 +155,23 @@ route: global_route
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Timing ECO on the routed database: reads 5_3_fillcell.odb, so that a rerun
+# starts from the routed result, and writes 5_route.odb for the final stage.
+# The margins cover the difference between the flow's timing and sign-off's.
+ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/iwb/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+eco: route
+	$(call stage,eco,$(STAMPS)/route flow/iwb/eco/eco.tcl, \
+	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) $(ECO_SETTINGS) run)
+
 # Settings of the final stage alone stand here rather than in route.mk, so
 # that a change to them reruns no routing. The kit has no layout for the
 # fakeram SRAMs, so the GDS holds every one of them as an empty cell.
 FINAL_SETTINGS = PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/iwb/route/pre_final_report.tcl \
   GDS_ALLOW_EMPTY='fake.*'
 
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) $(FINAL_SETTINGS) do-finish do-gds)
 
