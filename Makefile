@@ -39,8 +39,8 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth floorplan global_place place place-report cts global_route route final ci-flow early \
-  clean-flow test ci
+.PHONY: kit synth floorplan global_place place place-report scan-flush cts global_route route final \
+  ci-flow early clean-flow test ci
 
 # ----------------------------------------------------------------------------
 # Kit: cell lists and RC table from the installed ASAP7 kit
@@ -81,7 +81,7 @@ synth: kit
 # Floorplan: outline, pins, macros, taps, power grid, scan swap
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = $(STAMPS)/synth $(wildcard flow/iwb/floorplan/* flow/iwb/pdn/* flow/iwb/scan/*)
+FLOORPLAN_INPUTS = $(STAMPS)/synth $(wildcard flow/iwb/floorplan/* flow/iwb/pdn/*) flow/iwb/scan/scan_swap.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS), \
@@ -91,7 +91,7 @@ floorplan: synth
 # Placement
 # ----------------------------------------------------------------------------
 
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan $(wildcard flow/iwb/place/*)
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan $(wildcard flow/iwb/place/*) flow/iwb/scan/scan_stitch.tcl
 
 global_place: floorplan
 	$(call stage,global_place,$(GLOBAL_PLACE_INPUTS), \
@@ -122,6 +122,16 @@ place-report: place
 	done
 	cp $(PLACE_REPORT)/summary.txt $(PLACE_REPORT)/worst_endpoints.txt $(PLACE_REPORT)/overflow.txt runs/place/
 	cp $(PLACE_REPORT)/worst_core_path.txt runs/place/
+
+# ----------------------------------------------------------------------------
+# Scan: flush every chain of the placed netlist
+# ----------------------------------------------------------------------------
+
+# The test also breaks a copy of the netlist, which must fail.
+SCAN_FLUSH_ODB ?= $(RESULTS)/3_place.odb
+
+scan-flush: place
+	python3 tests/scan/flush.py --odb $(SCAN_FLUSH_ODB) --work build/scan_flush --libs "$(KIT_LIBS)"
 
 # ----------------------------------------------------------------------------
 # Clock tree

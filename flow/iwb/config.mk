@@ -61,7 +61,7 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export POST_FLOORPLAN_TCL     = $(BLOCK_DIR)/scan/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place/flow_checks.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place/post_global_place.tcl
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

@@ -1,7 +1,7 @@
 # ============================================================================
 # flow_checks.tcl -- constraint, macro and supply checks after placement
 # ============================================================================
-# Sourced as POST_GLOBAL_PLACE_TCL. Stops the flow on an unconstrained
+# Sourced after global placement. Stops the flow on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply pin.
 

@@ -1,19 +1,14 @@
 # ============================================================================
-# scan_swap.tcl -- scan flop swap and chain assignment
+# scan_swap.tcl -- scan flop swap and clock domain of each flop
 # ============================================================================
 # Sourced as POST_FLOORPLAN_TCL. Every DFFHQN flop becomes the SDFH flop of
-# the same drive and Vt, with the same name and connections. SDFH has QN only,
-# so each chain inverts from flop to flop. The flops with an asynchronous
-# clear (the reset synchronizers) have no scan twin and stay out of the chains.
+# the same drive and Vt, with the same name and connections, and records its
+# clock domain in the property scan_domain. The chains are stitched after
+# global placement (scan_stitch.tcl), so the scan inputs and outputs stay
+# open until then and do not pull on the placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Chains by clock domain: core_clk 0 to 14, cfg_clk 15
-set domain_chains {
-  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-  cfg_clk  {15}
-}
 
 # Clock port that a clock pin's net comes from, through gates and buffers
 proc clock_root {net} {
@@ -35,31 +30,29 @@ proc clock_root {net} {
   }
 }
 
-# Net of a block port, made if the port has none
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-set scan_enable [port_net $block scan_en]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
 
-set domain_flops [dict create]
+# The reset synchronizers (instances of iwb_sync) stay plain flops. Test mode
+# takes the resets from the pins, so their outputs are not used in test, and
+# a chain through them would end or start on a synchronizer stage.
+set swapped 0
+set unscanned {}
 
 foreach flop [$block getInsts] {
-  set master_name [[$flop getMaster] getName]
-  if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+  set name [$flop getName]
+  set master [$flop getMaster]
+  if {![string match DFF* [$master getName]]} {
     continue
   }
-  set name [$flop getName]
+  if {[string match */u_sync/* $name]
+      || ![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    lappend unscanned "$name ([$master getName])"
+    continue
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
 
   set connections {}
@@ -74,58 +67,41 @@ foreach flop [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbStringProperty_create $scan_flop scan_domain $domain
   odb::dbInst_destroy $flop
+  incr swapped
+}
 
-  dict lappend domain_flops $domain $scan_flop
+utl::info FLW 1 "scan: $swapped flops swapped, [llength $unscanned] left off the chains"
+foreach entry $unscanned {
+  utl::info FLW 2 "scan: off the chains: $entry"
 }
 
 # ----------------------------------------------------------------------------
-# Chain assignment
+# Chain outputs
 # ----------------------------------------------------------------------------
 
-# Each domain's flops are dealt to its chains in name order, so that the
-# chains of a domain differ in length by one flop at most. Stitching by
-# placement reorders each chain after global placement.
-set chain_members [dict create]
-
-dict for {domain flops} $domain_flops {
-  if {![dict exists $domain_chains $domain]} {
-    utl::error FLW 1 "scan: [llength $flops] flops on clock '$domain' have no chain"
+# The RTL ties each scan_out low. The port is opened here, and the tie cell
+# and the buffers that only drove it are removed.
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
   }
-  set chains [dict get $domain_chains $domain]
-  set sorted [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
-  set count [llength $chains]
-  set index 0
-  foreach flop $sorted {
-    set chain [lindex $chains [expr {$index * $count / [llength $sorted]}]]
-    odb::dbIntProperty_create $flop scan_chain $chain
-    dict lappend chain_members $chain $flop
-    incr index
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Provisional stitch in assignment order
-# ----------------------------------------------------------------------------
-
-dict for {chain flops} $chain_members {
-  set previous [port_net $block "scan_in\[$chain\]"]
-  foreach flop $flops {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-  }
-
-  # The RTL ties the chain output low; its tie cell goes when unused
-  set output [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$output getNet]
-  $output disconnect
-  $output connect $previous
-  if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1 && [$tie_net getBTermCount] == 0} {
-    set tie [$tie_net getFirstDriverInst]
-    odb::dbNet_destroy $tie_net
-    if {$tie ne "NULL"} {
-      odb::dbInst_destroy $tie
+  set net [$port getNet]
+  $port disconnect
+  while {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      break
     }
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
   }
-  utl::info FLW 2 "scan chain $chain: [llength $flops] flops"
 }
