@@ -199,7 +199,7 @@ def main():
     broken = check(results["broken"], stimulus, chains, period)
 
     # Summary
-    lines = [f"scan flush of {arguments.odb}",
+    lines = [f"scan flush of {os.path.relpath(os.path.abspath(arguments.odb), ROOT)}",
              f"shift cycles {len(stimulus)}, scan flops in the netlist {scan_flops}, on chains {chained}",
              "",
              "chain  flops  seen  mismatches  result      broken copy: seen  mismatches  result"]
