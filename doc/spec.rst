@@ -1287,29 +1287,84 @@ of the sustained-workload run.
 Scan test
 =========
 
-The design is full scan with 16 chains. Each chain holds the flops of one
-clock domain only, so no chain crosses between core_clk and cfg_clk. Chains
-0 to 14 hold the core_clk flops and chain 15 the cfg_clk flops. The cfg_clk
-domain holds only the control registers, the AXI4-Lite slave and its reset
-flops, 72 flops at synthesis, so its chain cannot be balanced with the core
-chains. The 15 core chains share the other flops, about 660 each at the
-synthesized count of 9,936 flops, and the longest of them sets the shift
-time.
+The design is full scan with 16 chains. Shift runs at 100 MHz on both clock
+ports with ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every
+clock gate and takes the resets from the pins. The scan ports have 4.0 ns of
+the 10 ns shift period outside the block.
 
-The project's scan script runs after floorplanning. It replaces every
+Chains
+------
+
+Each chain holds the flops of one clock domain. A chain that passed from
+core_clk flops to cfg_clk flops would need a lockup latch at the crossing, so
+no chain mixes the two clocks. The synthesized design has 9,932 scan flops,
+split as listed below.
+
+=======  =========  =====  ===================================================
+Chains   Clock      Flops  Contents
+=======  =========  =====  ===================================================
+0 to 14  core_clk   9,860  every core_clk flop, 657 or 658 a chain
+15       cfg_clk    72     control registers, AXI4-Lite slave, reset flops
+=======  =========  =====  ===================================================
+
+The longest chain, 658 flops, sets the shift time of one pattern, 6.58 us.
+Chain 15 is short because the cfg_clk domain has only 72 flops. Spreading all
+flops over 16 equal chains would shorten the longest chain to 621 flops,
+5.6% of the shift time, at the cost of a lockup latch and a clock crossing in
+chain 15, so it is not done.
+
+The four flops of the two reset synchronizers (``iwb_sync``) stay plain
+flops off the chains. In test mode the resets come from the pins, so the
+synchronizers are not used, and no chain starts or ends on a synchronizer
+stage. The scan script selects them by their instance path (``u_sync``), not
+by their cell type.
+
+Insertion and order
+-------------------
+
+The scan script runs in two steps. After floorplanning it replaces every
 ``DFFHQN`` flop by the ``SDFH`` scan flop of the same drive and threshold
-voltage, finds its domain by tracing its clock net back to a clock port, and
-deals the flops of each domain to that domain's chains in name order, so that
-the chains of a domain differ by at most one flop. The chains are then
-stitched in that order. Reordering the chains by placement is not yet done.
-The ``SDFH`` flop has only an inverted output, so the data inverts from flop
-to flop along a chain. The two synchronizer flops of each domain have an
-asynchronous clear and no scan version, and they stay out of the chains. In
-the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+voltage, connects its scan enable to ``scan_en``, and finds its clock domain
+by tracing its clock net back to a clock port. The scan inputs and outputs
+stay open through global placement, so the chains do not pull on the
+placement of the functional logic.
 
-Shift runs at 100 MHz on both clock ports with ``scan_en`` and ``test_mode``
-high. ``test_mode`` opens every clock gate and takes the resets from the pins.
-The scan ports have 4.0 ns of the 10 ns shift period outside the block.
+After global placement the flops of each domain are split into one region
+per chain with equal flop counts, by cutting the longer side of the bounding
+box in proportion to the number of chains on each side. The regions are
+given to the chains in order of x. Each chain starts at its ``scan_in`` pin
+and takes the flops of its region in nearest-neighbour order, and its last
+flop drives ``scan_out``. All scan pins lie on the north edge between x 120
+and 160 um. The chain and position of each flop are kept as properties in
+the database.
+
+The ``SDFH`` flop has only an inverted output, so the data inverts from flop
+to flop. A chain of *n* flops delivers its input after *n* shift cycles,
+inverted when *n* is odd. In the RTL ``scan_in`` is unread and ``scan_out``
+is tied low. The tie cells go when the outputs are opened after
+floorplanning.
+
+Flush test
+----------
+
+Sign-off does not trace the chains, so ``make scan-flush`` shifts every chain
+of the placed netlist in simulation. It writes the netlist from the database,
+simulates it in Icarus Verilog with cell models made from the Liberty
+functions of the kit and the project's macro models, and holds ``scan_en``
+and ``test_mode`` high with both clocks at 100 MHz. The clock gate cell has
+no function in its Liberty view, so the test models it as a latch that is
+open while the clock is low, followed by an AND gate.
+
+Each chain gets zeros until it is full, a single one, 64 alternating bits,
+256 pseudo-random bits of its own and zeros until the rest has left. Every
+``scan_out`` must equal its ``scan_in`` delayed by the chain length and
+inverted when the length is odd. The length seen in the data is the cycle at
+which the single one leaves. The test also requires every ``SDFH`` flop of
+the netlist to be on a chain.
+
+The test then swaps the scan inputs of two flops of chains 2 and 9 in a copy
+of the netlist. This copy must fail on those two chains and pass on the
+others, which shows that the check detects a miswired chain.
 
 
 ====================================
