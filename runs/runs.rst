@@ -11,6 +11,7 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+0a5c005    placement    +37.9      0         -0.4      0         --    7,743       scan_0a5c005.rst
 e956dc7    global rt.   -0.6       -0.8      +10.0     0         --    8,318       cts_e956dc7.rst
 e956dc7    clock tree   -0.0       -0.0      +9.4      --        --    8,312       cts_e956dc7.rst
 68ca9d5    global rt.   -3.2       -7.2      +10.0     0         --    8,287       cts_e956dc7.rst
