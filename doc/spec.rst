@@ -1334,8 +1334,8 @@ per chain with equal flop counts, by cutting the longer side of the bounding
 box in proportion to the number of chains on each side. The regions are
 given to the chains in order of x. Each chain starts at its ``scan_in`` pin
 and takes the flops of its region in nearest-neighbour order, and its last
-flop drives ``scan_out``. All scan pins lie on the north edge between x 120
-and 160 um. The chain and position of each flop are kept as properties in
+flop drives ``scan_out``. All scan pins lie on the north edge between x 118
+and 158 um. The chain and position of each flop are kept as properties in
 the database.
 
 The ``SDFH`` flop has only an inverted output, so the data inverts from flop

@@ -102,8 +102,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Chains by placement, and by name for comparison
 # ----------------------------------------------------------------------------
 
-# Regions go to chains in order of x. Every scan pin lies on the north edge
-# between x 120 and 160 um, so no region is favoured.
+# Regions go to chains in order of x, the order of the chains' pins on the
+# north edge (x 118 to 158 um)
 set chain_flops [dict create]
 set name_length 0.0
 
