@@ -131,7 +131,8 @@ each of them. All twelve testbench runs pass.
        column.
      - Global route of the placed design at commit 116406e
        (runs/place_116406e.rst, runs/place/congestion.png): no overflow on
-       any layer, region A included. Detailed routing is not yet run.
+       any layer, region A included. Detailed routing of commit e89d642
+       ended with no violations (runs/route_e89d642.rst).
    * - DR-10
      - Output paths lose the whole clock insertion delay (160 to 270 ps) at
        clock tree synthesis against a 60 ps placement margin. Inputs with
@@ -143,8 +144,10 @@ each of them. All twelve testbench runs pass.
        bounds, so port registers sit by their pins on balanced branches with
        the clock pins near x = 160 um. The hold part holds, and about 1,000
        hold cells are budgeted within the 50,000 cells.
-     - Stage-margin script, clock skew script and hold-cell count of a
-       routed run, not yet run.
+     - Routed run of commit e89d642: port registers within 30.1 ps of the
+       mean at SS against 58.8 ps (sign-off's clocks check), 1,735 hold
+       delay cells, and the stage-margin script's figures in
+       runs/measure_e89d642.rst.
 
 
 =============
