@@ -39,7 +39,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth floorplan global_place place place-report scan-flush cts global_route route eco final \
+.PHONY: kit synth floorplan global_place place place-report scan-flush scan-flush-placed cts global_route route eco final \
   ci-flow early clean-flow test ci measure measure-negative views
 
 # ----------------------------------------------------------------------------
@@ -416,9 +416,14 @@ test:
 	python3 -m unittest discover model
 	tests/unit/run_ordering.sh 2
 	tests/unit/run_xlat.sh 1
-	signoff run signoff/iwb.toml --only lock,design,bench,mutants --out build/signoff_test
+	signoff run signoff/iwb.toml --only lock,design,bench,coverage,mutants --out build/signoff_test
 
-ci: test ci-flow early
+# Chains of the globally placed database, flushed in CI
+scan-flush-placed: global_place
+	python3 tests/scan/flush.py --odb $(RESULTS)/3_3_place_gp.odb --work build/scan_flush_placed \
+	  --libs "$(KIT_LIBS)"
+
+ci: test ci-flow early scan-flush-placed
 
 include model/murphi/model.mk
 

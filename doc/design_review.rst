@@ -145,7 +145,7 @@ each of them. All twelve testbench runs pass.
        the clock pins near x = 160 um. The hold part holds, and about 1,000
        hold cells are budgeted within the 50,000 cells.
      - Routed run of commit e89d642: port registers within 30.1 ps of the
-       mean at SS against 58.8 ps (sign-off's clocks check), 1,735 hold
+       mean at SS against 58.8 ps (sign-off's clocks check), 1,400 hold
        delay cells, and the stage-margin script's figures in
        runs/measure_e89d642.rst.
 

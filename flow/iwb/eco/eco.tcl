@@ -108,15 +108,42 @@ foreach net [dict values $changed_nets] {
 }
 utl::info FLW 332 "$changed_cells cells new, resized or moved; [dict size $changed_nets] nets to route again"
 
+# Guides of the nets that keep their wires
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set kept_guides [$net getName] $guides
+}
+
 # Route again
 # Incremental global routing of a database read from disk rerouted every
-# net, and the detailed router then found about a million violations. A
-# full global route only renews the guides: the detailed router keeps every
-# net that still has its wires and routes the others.
+# net, and the detailed router then reported about a million violations on
+# nets whose wires were kept. The global route here gives the changed nets
+# their guides, and every other net gets its own guides back.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
