@@ -153,7 +153,7 @@ cts: place
 # ----------------------------------------------------------------------------
 
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl
-FINAL_INPUTS = $(STAMPS)/eco flow/iwb/route/pre_final_report.tcl flow/iwb/route/final_report.tcl \
+FINAL_INPUTS = $(STAMPS)/route flow/iwb/route/pre_final_report.tcl flow/iwb/route/final_report.tcl \
   flow/iwb/reports/clock_report.tcl
 
 global_route: cts
@@ -168,6 +168,8 @@ route: global_route
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, so that a rerun
 # starts from the routed result, and writes 5_route.odb for the final stage.
 # The margins cover the difference between the flow's timing and sign-off's.
+# Its detailed routing step still reports about a million violations on
+# the unchanged nets, so the final stage does not yet depend on it.
 ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/iwb/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -181,7 +183,7 @@ eco: route
 FINAL_SETTINGS = PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/iwb/route/pre_final_report.tcl \
   GDS_ALLOW_EMPTY='fake.*'
 
-final: eco
+final: route
 	$(call stage,final,$(FINAL_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) $(FINAL_SETTINGS) do-finish do-gds)
 
