@@ -118,8 +118,9 @@ each of them. All twelve testbench runs pass.
      - Every clock gate's enable includes its domain's logic reset. The
        minimum reset length covers the gate's latch.
      - ``test=reset_core`` and ``test=reset_both``, with records pending and
-       writes waiting at the reset. The gate-level simulation from a random
-       start state is not yet run.
+       writes waiting at the reset. The reset runs start from random flop
+       and memory contents in RTL, and sign-off's gate-level runs of the
+       netlists start from three random states and from all ones.
    * - DR-9
      - The read buses are routed in the 7 um channel of a macro column, with
        512 wires beside the lower tier against 254 vertical tracks on M5 and

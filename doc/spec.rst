@@ -1019,8 +1019,10 @@ between the two clocks, in both directions.
 Both clock pins are on the north edge near x = 160 um, so that the longest
 route to a register is about equal to the east and to the west. The cfg_clk
 tree is balanced to the insertion delay of the core_clk tree, and the skew
-between the two trees is measured by the project's clock script once clock
-tree synthesis has run. That script is not yet run.
+between the two trees is measured by the project's clock script
+(``make measure-clocks``). In the routed run of commit e89d642 the cfg_clk
+mean arrival is 5.6 ps after core_clk's at SS and 11.5 ps at FF, and the
+core_clk skew is 96.8 ps at SS.
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay cancels on port paths. What remains is the spread of the
@@ -1456,6 +1458,8 @@ Routing              0 ps              1,141 ps
 
 No endpoint among the worst 1,000 may lose more than its stage's margin at
 the next stage. The project's script compares the worst 1,000 endpoints of
-each pair of stages. This script and the count of threshold voltages are not
-yet run, because the flow has not yet reached clock tree synthesis and
-routing.
+each pair of stages (``make measure-margins``). In the routed run of
+commit e89d642 the largest loss from placement to the clock tree was
+199.6 ps at a clock-gate enable and from the clock tree to routing 102.0 ps
+in the ingress unit, so the target is not met (runs/measure_e89d642.rst).
+The same run has 0.7% SLVT cells.
