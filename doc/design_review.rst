@@ -119,8 +119,10 @@ each of them. All twelve testbench runs pass.
        minimum reset length covers the gate's latch.
      - ``test=reset_core`` and ``test=reset_both``, with records pending and
        writes waiting at the reset. The reset runs start from random flop
-       and memory contents in RTL, and sign-off's gate-level runs of the
-       netlists start from three random states and from all ones.
+       and memory contents in RTL. Sign-off's gate-level runs of the
+       netlists start from three random states and from all ones; in their
+       first run on the routed netlist every run stopped on a bench check
+       of ``scan_out``, since removed, so they are still to pass.
    * - DR-9
      - The read buses are routed in the 7 um channel of a macro column, with
        512 wires beside the lower tier against 254 vertical tracks on M5 and
