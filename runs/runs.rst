@@ -11,6 +11,10 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+636b3a5    global rt.   -19.7      -86.4     +10.0     0         --    9,120       flow run of 636b3a5, table note
+636b3a5    clock tree   -19.6      -630.0    +8.8      --        --    8,411       flow run of 636b3a5, table note
+636b3a5    placement    -50.3      -9,453    --        --        --    8,064       flow run of 636b3a5, table note
+e89d642    routed       -18.5      -1,506    -15.9     --        0     8,318       route_e89d642.rst
 0a5c005    placement    +37.9      0         -0.4      0         --    7,743       scan_0a5c005.rst
 e956dc7    global rt.   -0.6       -0.8      +10.0     0         --    8,318       cts_e956dc7.rst
 e956dc7    clock tree   -0.0       -0.0      +9.4      --        --    8,312       cts_e956dc7.rst
@@ -33,3 +37,14 @@ figure of the design. From the clock tree on, slack is read with propagated
 clocks and the 30 ps post-CTS margin, on placement parasitics after the tree
 and on global-route parasitics after global routing, and hold is the worst
 hold slack at the fast corner (FF). DRC counts start at detailed routing.
+
+Routed slack is read by sign-off on OpenRCX parasitics, with no stage
+margin. The rows of 636b3a5 come from the flow's own reports of the first
+run with the calibrated RC table, the scan chains stitched by placement and
+the PCIe header: the placement row after detailed placement with the 60 ps
+margin and both corners loaded, the clock tree and global-route rows with
+the 30 ps margin. The calibrated table reads wire delay about 1.4 times the
+old estimate, which accounts for most of the drop from +37.9 ps at
+placement. The clock tree added 3,463 hold buffers and global routing 333,
+most of them on scan links between neighbouring flops, against 318 in the
+run of e956dc7 with chains in name order.
