@@ -45,6 +45,8 @@ the PCIe header: the placement row after detailed placement with the 60 ps
 margin and both corners loaded, the clock tree and global-route rows with
 the 30 ps margin. The calibrated table reads wire delay about 1.4 times the
 old estimate, which accounts for most of the drop from +37.9 ps at
-placement. The clock tree added 3,463 hold buffers and global routing 333,
-most of them on scan links between neighbouring flops, against 318 in the
-run of e956dc7 with chains in name order.
+placement. The clock tree stage reported 3,463 hold buffers and global
+routing 333. The global-route database holds 5,795 cells named ``hold*``,
+and 4,638 of them sit on paths that end at a scan input (SI): the short
+links between neighbouring flops of a chain now need hold delay where the
+name-order chains had wire. The routed run of e89d642 had 1,400.
