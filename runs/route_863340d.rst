@@ -77,3 +77,26 @@ paths to a scan input. Chains ordered by placement link neighbouring flops
 with short wires, which need hold delay at FF where the chains in name order
 had wire. Ordering each chain by clock leaf after the tree, so that linked
 flops share a clock buffer, is the next step for this count.
+
+5. Target measurements
+======================
+
+With the final stage repeated at 8326213 (platform via resistance in the
+extraction), the flow's final report equals sign-off's worst setup slack,
+-8.9 ps. ``make measure`` on that result gives the figures below
+(runs/measure_863340d/).
+
+=====================================  ============  ============================  ======
+Target                                 Limit         Measured                      Result
+=====================================  ============  ============================  ======
+Utilization at the floorplan           52%           52.0% (53.9% final)           PASS
+SLVT share of the standard cells       at most 35%   0.7% (418 of 61,777)          PASS
+cfg_clk mean less core_clk mean        within 30 ps  +1.1 ps SS, +3.8 ps FF        PASS
+Median wire delay, estimate / RCX      within 8%     0.951                         PASS
+Long nets with capacitance within 10%  at least 90%  30.3%                         FAIL
+Loss, placement to clock tree          60 ps         269.9 ps, 414 endpoints over  FAIL
+Loss, clock tree to routed             30 ps         73.0 ps, 141 endpoints over   FAIL
+=====================================  ============  ============================  ======
+
+The clock-tree to route loss fell from 102.0 ps (578 endpoints over) in the
+run of e89d642 to 73.0 ps (141 over) with the calibrated table.
