@@ -100,3 +100,13 @@ Loss, clock tree to routed             30 ps         73.0 ps, 141 endpoints over
 
 The clock-tree to route loss fell from 102.0 ps (578 endpoints over) in the
 run of e89d642 to 73.0 ps (141 over) with the calibrated table.
+
+6. Scan flush
+=============
+
+The flush test ran on the final database of this run
+(``python3 tests/scan/flush.py --odb .../6_final.odb``, the command of
+``make scan-flush``, 2 minutes): all 16 chains shift their patterns with no
+mismatch, and all 9,936 scan flops of the netlist are on a chain. The copy
+with two scan inputs swapped fails on those two chains alone
+(runs/scan_flush_863340d.txt).
