@@ -110,3 +110,13 @@ The flush test ran on the final database of this run
 mismatch, and all 9,936 scan flops of the netlist are on a chain. The copy
 with two scan inputs swapped fails on those two chains alone
 (runs/scan_flush_863340d.txt).
+
+7. Sign-off with the pending list
+=================================
+
+The sign-off command ran again on the same database from commit 587e6b6,
+whose signoff/pending lists each miss above (``signoff run
+signoff/iwb.toml -j 10``, 16 minutes). It gives SIGNOFF OPEN: 26 groups
+pass, slack, clocks and electrical are open on listed items only, and the
+record check finds every figure within 2% of runs/signoff.csv
+(runs/signoff/587e6b6_summary.txt).
