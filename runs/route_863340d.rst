@@ -120,3 +120,10 @@ signoff/iwb.toml -j 10``, 16 minutes). It gives SIGNOFF OPEN: 26 groups
 pass, slack, clocks and electrical are open on listed items only, and the
 record check finds every figure within 2% of runs/signoff.csv
 (runs/signoff/587e6b6_summary.txt).
+
+8. Views
+========
+
+``make views`` wrote every hand-off view of this database in 3 minutes:
+GDS (103 MB), LEF abstract, netlist, SDC, Liberty for SS and FF (each from
+a session of its own) and the SPEF. The views were not read back at a top.
