@@ -72,7 +72,14 @@ foreach net [$block getNets] {
 }
 
 # Repair on extracted parasitics
-# The delay cells are freed for hold repair alone, as after the clock tree.
+# The resizer notifies the global router of every changed cell, and the
+# router's callback needs its incremental mode (without it, the first swap
+# stops the session with a segmentation fault in addDirtyNet). The delay
+# cells are freed for hold repair alone, as after the clock tree.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
@@ -137,6 +144,8 @@ foreach net [$block getNets] {
   }
 }
 
+set edited_nets $changed_nets
+
 # Neighbours of each changed cell
 # A cell placed or resized beside a routed pin can take that pin's access
 # points, and the detailed router then stops (DRT-1231) on a net that was
@@ -200,10 +209,11 @@ utl::info FLW 334 [format "cells: %d new, %d resized, %d moved, %d removed; %d n
   [dict get $changes new] [dict get $changes resized] [dict get $changes moved] $removed \
   [dict size $changed_nets]]
 
-# Guides of the nets that keep their wires
+# Guides of the nets whose pins stay
+# The neighbours' nets keep their guides too: only their wires go.
 set kept_guides [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $edited_nets [$net getName]]} {
     continue
   }
   set guides {}
@@ -215,13 +225,10 @@ foreach net [$block getNets] {
 }
 
 # Global routing
-# The changed nets get guides from a global route of the whole block, and
+# The incremental global route gives the changed nets their guides, and
 # every other net gets its own guides back. The detailed router leaves nets
 # with wires alone in its first three passes.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental
 
 dict for {name guides} $kept_guides {
   set net [$block findNet $name]
@@ -235,6 +242,18 @@ dict for {name guides} $kept_guides {
     $guide setIsConnectedToTerm $connected
   }
 }
+
+set unguided {}
+dict for {name net} $edited_nets {
+  if {[$block findNet $name] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 342 "[llength $unguided] changed nets have no route guides, e.g. [lrange $unguided 0 4]"
+}
+utl::info FLW 343 "[dict size $edited_nets] changed nets got new guides"
 
 # Detailed routing
 # A pin that still loses its access points stops the router; that pin's
