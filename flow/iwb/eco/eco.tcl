@@ -102,6 +102,19 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# New cells keep one free site on each side. A new cell that abuts a kept
+# cell can take the access points of that cell's pins, whose nets keep
+# their wires until the router rips one up and stops (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -258,14 +271,24 @@ utl::info FLW 343 "[dict size $edited_nets] changed nets got new guides"
 # Detailed routing
 # A pin that still loses its access points stops the router; that pin's
 # cell has its nets routed again, and the router starts once more.
+# The router's messages go to a file of each attempt and then to the log,
+# since the error that stops it carries only its code.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set router_log $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
+  utl::redirectFileBegin $router_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  utl::redirectFileEnd
+  set channel [open $router_log]
+  set router_text [read $channel]
+  close $channel
+  puts $router_text
+  if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $router_text -> pin_name]} {
     utl::error FLW 339 "detailed routing stopped: $message"
   }
-  set pin_iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  set pin_iterm [$block findITerm $pin_name]
   if {$pin_iterm eq "NULL"} {
     utl::error FLW 340 "detailed routing stopped at $pin_name, which is not in the database"
   }
