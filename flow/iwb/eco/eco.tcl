@@ -109,7 +109,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {
-    lappend new_cells $inst
+    lappend new_cells [sta::find_instance [$inst getName]]
   }
 }
 if {[llength $new_cells] > 0} {
