@@ -44,6 +44,38 @@ if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin
   exit
 }
 
+# Threshold-voltage repair
+# A swap of flavour keeps every wire (vt_repair.tcl). When the swaps close
+# hold and slew, and setup stays at or above the lower of its figure and
+# its margin, the database passes on without routing. The timer's
+# worst-slack figure is stale after swaps of database masters, so the
+# figures are read from each path group's worst path.
+source [file join [file dirname [info script]] vt_repair.tcl]
+
+proc worst_path_slack {delay} {
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+vt_repair_slew
+vt_repair_hold $hold_margin [expr {$setup_margin + 15}] 8
+set setup_vt [worst_path_slack max]
+set hold_vt [worst_path_slack min]
+set slew_vt [sta::max_slew_violation_count]
+set capacitance_vt [sta::max_capacitance_violation_count]
+utl::info FLW 352 [format "after Vt swaps: setup worst %.1f ps, hold worst %.1f ps, %d slew and %d capacitance violations" \
+  $setup_vt $hold_vt $slew_vt $capacitance_vt]
+if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_margin)
+    && $slew_vt == 0 && $capacitance_vt == 0} {
+  utl::info FLW 353 "Vt swaps closed the routed database, which passes on without routing"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 # Cells and net pins before the repair
 set block [ord::get_db_block]
 remove_fillers
