@@ -11,6 +11,8 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+9bf5f48    routed       +0.7       0         +4.2 FF   --        0     8,574       release_1_0.rst
+9bf5f48    global rt.   +6.8       0         +7.7      0         --    --          release_1_0.rst
 a71667b    routed       -7.9       -87.5     -5.3 FF   --        0     8,562       route_a71667b.rst
 a71667b    global rt.   +6.4       0         +8.5      0         --    --          route_a71667b.rst
 a71667b    clock tree   -3.5       -17.8     +9.3      --        --    --          route_a71667b.rst
