@@ -236,7 +236,7 @@ endef
 MEASURE_TARGETS = measure-utilization measure-vt measure-clocks measure-rc measure-margins measure-hold \
   measure-loss
 MEASURE_REPORTS = utilization vt_share clock_tree rc_correlation stage_margins hold_cells
-.PHONY: $(MEASURE_TARGETS) measure-slack-place measure-slack-cts measure-slack-route measure-rc-sessions \
+.PHONY: $(MEASURE_TARGETS) measure-slack-place measure-slack-cts measure-slack-grt measure-slack-route measure-rc-sessions \
   measure-loss-paths measure-loss-negative
 
 # Every script runs, and the target fails if any of them failed. A report
@@ -297,13 +297,29 @@ measure-slack-route: $(MEASURE_DEPENDS)
 	@STAGE=route ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(MEASURE)/slack_route.txt \
 	  $(ENDPOINT_SLACK) $(OPENROAD) flow/iwb/reports/endpoint_slack.tcl > $(MEASURE)/slack_route.log 2>&1
 
-STAGE_MARGINS = PLACE_MARGIN_PS=$(call KIT_MARGIN,PLACE) CTS_MARGIN_PS=$(call KIT_MARGIN,CTS) \
-  ENDPOINTS=$(WORST_COUNT) RUN="$(MEASURE_RUN)"
+# Slack on the global routes' estimate, for a run that stops there
+measure-slack-grt: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)
+	@echo "endpoint slack, global route"
+	@STAGE=grt ODB=$(RESULTS)/5_1_grt.odb OUT=$(MEASURE)/slack_grt.txt $(ENDPOINT_SLACK) \
+	  $(OPENROAD) flow/iwb/reports/endpoint_slack.tcl > $(MEASURE)/slack_grt.log 2>&1
 
-measure-margins: measure-slack-place measure-slack-cts measure-slack-route
+# The second boundary ends at the routed design, or with LATE_STAGE=grt at
+# the global route, whose run needs no detailed routing.
+LATE_STAGE ?= route
+LATE_SLACK = $(MEASURE)/slack_$(LATE_STAGE).txt
+STAGE_DATABASE_place = ODB=$(RESULTS)/3_place.odb
+STAGE_DATABASE_cts   = ODB=$(RESULTS)/4_cts.odb
+STAGE_DATABASE_grt   = ODB=$(RESULTS)/5_1_grt.odb
+STAGE_DATABASE_route = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
+
+STAGE_MARGINS = PLACE_MARGIN_PS=$(call KIT_MARGIN,PLACE) CTS_MARGIN_PS=$(call KIT_MARGIN,CTS) \
+  ENDPOINTS=$(WORST_COUNT) RUN="$(MEASURE_RUN)" LATE_STAGE=$(LATE_STAGE)
+
+measure-margins: measure-slack-place measure-slack-cts measure-slack-$(LATE_STAGE)
 	$(call measure,stage_margins, \
 	  $(STAGE_MARGINS) OUT=$(MEASURE)/stage_margins.txt tclsh flow/iwb/reports/stage_margins.tcl \
-	  $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(MEASURE)/slack_route.txt)
+	  $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(LATE_SLACK))
 
 # Loss between stages split by cause, for the LOSS_COUNT largest losers of
 # each boundary: a session per stage, the later stages first, writes their
@@ -313,18 +329,19 @@ LOSS_COUNT = 20
 PATH_PARTS = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl \
   $(OPENROAD) flow/iwb/reports/path_parts.tcl
 STAGE_LOSS = ENDPOINTS=$(WORST_COUNT) COUNT=$(LOSS_COUNT) HOLD_CELLS=$(KIT_BUILD)/hold_cells.txt \
-  RESIDUAL_LIMIT_PS=0.5 RUN="$(MEASURE_RUN)" tclsh flow/iwb/reports/stage_loss.tcl
+  RESIDUAL_LIMIT_PS=0.5 RUN="$(MEASURE_RUN)" LATE_STAGE=$(LATE_STAGE) tclsh flow/iwb/reports/stage_loss.tcl
 
-measure-loss-paths: measure-slack-place measure-slack-cts measure-slack-route
+measure-loss-paths: measure-slack-place measure-slack-cts measure-slack-$(LATE_STAGE)
 	@rm -rf $(LOSS) && mkdir -p $(LOSS)
-	@for stage in route cts place; do \
+	@for stage in $(LATE_STAGE) cts place; do \
 	  echo "worst paths of the largest losers, $$stage"; \
 	  case $$stage in \
-	    place) database="ODB=$(RESULTS)/3_place.odb" ;; \
-	    cts)   database="ODB=$(RESULTS)/4_cts.odb" ;; \
-	    route) database="ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef" ;; \
+	    place) database="$(STAGE_DATABASE_place)" ;; \
+	    cts)   database="$(STAGE_DATABASE_cts)" ;; \
+	    grt)   database="$(STAGE_DATABASE_grt)" ;; \
+	    route) database="$(STAGE_DATABASE_route)" ;; \
 	  esac; \
-	  $(STAGE_LOSS) list $$stage $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(MEASURE)/slack_route.txt \
+	  $(STAGE_LOSS) list $$stage $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(LATE_SLACK) \
 	    $(LOSS) || exit 1; \
 	  env STAGE=$$stage $$database ENDPOINT_LIST=$(LOSS)/endpoints_$$stage.txt OUT=$(LOSS)/parts_$$stage.txt \
 	    INSTANCES=$(LOSS)/instances_$$stage.txt $(PATH_PARTS) > $(LOSS)/parts_$$stage.log 2>&1 || \
@@ -334,7 +351,38 @@ measure-loss-paths: measure-slack-place measure-slack-cts measure-slack-route
 measure-loss: measure-loss-paths
 	$(call measure,stage_loss, \
 	  OUT=$(MEASURE)/stage_loss.txt $(STAGE_LOSS) split \
-	  $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(MEASURE)/slack_route.txt $(LOSS))
+	  $(MEASURE)/slack_place.txt $(MEASURE)/slack_cts.txt $(LATE_SLACK) $(LOSS))
+
+# Every cell of the worst paths of the PATH_CELLS_COUNT largest losers
+# between stages PATH_CELLS_FROM and PATH_CELLS_TO, with its master, load,
+# input slew and delay at both: the later session names each path's start,
+# and the earlier session times the path from that start. PATH_CELLS_LIST,
+# when given, names a file of endpoints to take instead of the losers.
+PATH_CELLS_FROM  ?= place
+PATH_CELLS_TO    ?= cts
+PATH_CELLS_COUNT ?= 40
+PATH_CELLS_NAME ?= path_cells_$(PATH_CELLS_FROM)_$(PATH_CELLS_TO)
+PATH_CELLS = $(MEASURE)/$(PATH_CELLS_NAME)
+PATH_CELLS_SESSION = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl \
+  $(OPENROAD) flow/iwb/reports/path_cells.tcl
+PATH_CELLS_COMPARE = ENDPOINTS=$(WORST_COUNT) COUNT=$(PATH_CELLS_COUNT) EARLIER=$(PATH_CELLS_FROM) \
+  LATER=$(PATH_CELLS_TO) RUN="$(MEASURE_RUN)" tclsh flow/iwb/reports/path_cells_compare.tcl
+.PHONY: measure-path-cells
+
+measure-path-cells: measure-slack-$(PATH_CELLS_FROM) measure-slack-$(PATH_CELLS_TO)
+	@rm -rf $(PATH_CELLS) && mkdir -p $(PATH_CELLS) runs/measure
+	$(if $(PATH_CELLS_LIST),cp $(PATH_CELLS_LIST) $(PATH_CELLS)/endpoints_$(PATH_CELLS_TO).txt, \
+	  $(PATH_CELLS_COMPARE) losers $(MEASURE)/slack_$(PATH_CELLS_FROM).txt $(MEASURE)/slack_$(PATH_CELLS_TO).txt \
+	  $(PATH_CELLS)/endpoints_$(PATH_CELLS_TO).txt)
+	STAGE=$(PATH_CELLS_TO) $(STAGE_DATABASE_$(PATH_CELLS_TO)) ENDPOINT_LIST=$(PATH_CELLS)/endpoints_$(PATH_CELLS_TO).txt \
+	  OUT=$(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt $(PATH_CELLS_SESSION) > $(PATH_CELLS)/cells_$(PATH_CELLS_TO).log 2>&1
+	$(PATH_CELLS_COMPARE) starts $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt $(PATH_CELLS)/endpoints_$(PATH_CELLS_FROM).txt
+	STAGE=$(PATH_CELLS_FROM) $(STAGE_DATABASE_$(PATH_CELLS_FROM)) ENDPOINT_LIST=$(PATH_CELLS)/endpoints_$(PATH_CELLS_FROM).txt \
+	  OUT=$(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS_SESSION) > $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).log 2>&1
+	$(call measure,$(PATH_CELLS_NAME), \
+	  OUT=$(MEASURE)/$(PATH_CELLS_NAME).txt $(PATH_CELLS_COMPARE) compare \
+	  $(MEASURE)/slack_$(PATH_CELLS_FROM).txt $(MEASURE)/slack_$(PATH_CELLS_TO).txt \
+	  $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt)
 
 # The split on a clock tree parts file that lacks the first endpoint's
 # launch line must fail. Its record stands apart from make measure-negative.

@@ -2,8 +2,9 @@
 # endpoint_slack.tcl -- setup slack of every endpoint, stage margin removed
 # ============================================================================
 
-# Inputs from the environment: STAGE (place, cts or route), ODB, SDC,
-# LIB_FILES (slow corner), LAYER_RC, SPEF (route only), OUT.
+# Inputs from the environment: STAGE (place, cts, grt or route), ODB, SDC,
+# LIB_FILES (slow corner), LAYER_RC, SPEF (route only), OUT. At grt the
+# wires are estimated from the global routes.
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -18,11 +19,21 @@ if {$::env(STAGE) ne "place"} {
 source $::env(SDC)
 
 # Parasitics of the stage
-if {$::env(STAGE) eq "route"} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(LAYER_RC)
-  estimate_parasitics -placement
+switch $::env(STAGE) {
+  route {
+    read_spef $::env(SPEF)
+  }
+  grt {
+    source $::env(LAYER_RC)
+    if {![grt::have_routes]} {
+      error "$::env(ODB): no global routes"
+    }
+    estimate_parasitics -global_routing
+  }
+  default {
+    source $::env(LAYER_RC)
+    estimate_parasitics -placement
+  }
 }
 
 # One path for each constrained endpoint, worst first

@@ -2,7 +2,7 @@
 # path_parts.tcl -- worst setup path of listed endpoints, part by part
 # ============================================================================
 
-# Inputs from the environment: STAGE (place, cts or route), ODB, SDC,
+# Inputs from the environment: STAGE (place, cts, grt or route), ODB, SDC,
 # LIB_FILES (slow corner), LAYER_RC, SPEF (route only), ENDPOINT_LIST, OUT
 # and INSTANCES (every instance name). Each line of ENDPOINT_LIST names an
 # endpoint pin, for its worst path, or an endpoint pin and a start point
@@ -22,11 +22,21 @@ if {$::env(STAGE) ne "place"} {
 source $::env(SDC)
 
 # Parasitics of the stage
-if {$::env(STAGE) eq "route"} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(LAYER_RC)
-  estimate_parasitics -placement
+switch $::env(STAGE) {
+  route {
+    read_spef $::env(SPEF)
+  }
+  grt {
+    source $::env(LAYER_RC)
+    if {![grt::have_routes]} {
+      error "$::env(ODB): no global routes"
+    }
+    estimate_parasitics -global_routing
+  }
+  default {
+    source $::env(LAYER_RC)
+    estimate_parasitics -placement
+  }
 }
 
 # Instance names, for the cells that a later stage inserts

@@ -2,23 +2,29 @@
 # ============================================================================
 # stage_loss.tcl -- slack lost between stages, split by cause
 # ============================================================================
-# Usage: tclsh stage_loss.tcl list STAGE PLACE_SLACK CTS_SLACK ROUTE_SLACK DIR
-#        tclsh stage_loss.tcl split PLACE_SLACK CTS_SLACK ROUTE_SLACK DIR
+# Usage: tclsh stage_loss.tcl list STAGE PLACE_SLACK CTS_SLACK LATE_SLACK DIR
+#        tclsh stage_loss.tcl split PLACE_SLACK CTS_SLACK LATE_SLACK DIR
 #
 # The slack files are those of endpoint_slack.tcl. List writes the entries
 # of one stage's path_parts.tcl session to DIR/endpoints_STAGE.txt, route
 # first, then cts and place, since an earlier stage also times the later
 # stage's worst path of each loser. Split reads DIR/parts_STAGE.txt and
 # DIR/instances_STAGE.txt. Further inputs from the environment: ENDPOINTS,
-# COUNT, HOLD_CELLS, RESIDUAL_LIMIT_PS, RUN, OUT (split only).
+# COUNT, HOLD_CELLS, RESIDUAL_LIMIT_PS, RUN, OUT (split only), and
+# LATE_STAGE, route unless given, or grt when LATE_SLACK and the late
+# parts are those of the global route.
 
 set mode [lindex $argv 0]
 if {$mode eq "list"} {
-  lassign $argv mode list_stage place_file cts_file route_file dir
+  lassign $argv mode list_stage place_file cts_file late_file dir
 } elseif {$mode eq "split"} {
-  lassign $argv mode place_file cts_file route_file dir
+  lassign $argv mode place_file cts_file late_file dir
 } else {
-  error "usage: stage_loss.tcl list STAGE|split PLACE_SLACK CTS_SLACK ROUTE_SLACK DIR"
+  error "usage: stage_loss.tcl list STAGE|split PLACE_SLACK CTS_SLACK LATE_SLACK DIR"
+}
+set late [expr {[info exists ::env(LATE_STAGE)] ? $::env(LATE_STAGE) : "route"}]
+if {$late ni {route grt}} {
+  error "LATE_STAGE $late: neither route nor grt"
 }
 
 source [file join [file dirname [info script]] slack_file.tcl]
@@ -26,8 +32,8 @@ source [file join [file dirname [info script]] slack_file.tcl]
 set stages [dict create \
   place [read_slacks $place_file] \
   cts   [read_slacks $cts_file] \
-  route [read_slacks $route_file]]
-set boundaries {place cts cts route}
+  $late [read_slacks $late_file]]
+set boundaries [list place cts cts $late]
 
 # Largest losers of each boundary
 # The earlier stage's ENDPOINTS worst endpoints are compared, as in
@@ -197,7 +203,7 @@ proc path_sums {part earlier_instances hold_cells} {
 
 set parts [dict create]
 set gates [dict create]
-foreach stage {place cts route} {
+foreach stage [list place cts $late] {
   lassign [read_parts [file join $dir parts_$stage.txt]] stage_parts stage_gates
   dict set parts $stage $stage_parts
   dict set gates $stage $stage_gates

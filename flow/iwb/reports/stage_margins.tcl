@@ -2,19 +2,25 @@
 # ============================================================================
 # stage_margins.tcl -- slack lost between stages against each stage's margin
 # ============================================================================
-# Usage: tclsh stage_margins.tcl PLACE_SLACK CTS_SLACK ROUTE_SLACK
+# Usage: tclsh stage_margins.tcl PLACE_SLACK CTS_SLACK LATE_SLACK
 #
-# Inputs are the files of endpoint_slack.tcl. Further inputs from the
-# environment: PLACE_MARGIN_PS, CTS_MARGIN_PS, ENDPOINTS, RUN, OUT.
+# Inputs are the files of endpoint_slack.tcl. LATE_SLACK is that of the
+# routed design, or of the global route when LATE_STAGE is grt. Further
+# inputs from the environment: PLACE_MARGIN_PS, CTS_MARGIN_PS, ENDPOINTS,
+# RUN, OUT, LATE_STAGE (route unless given).
 
-lassign $argv place_file cts_file route_file
+lassign $argv place_file cts_file late_file
+set late [expr {[info exists ::env(LATE_STAGE)] ? $::env(LATE_STAGE) : "route"}]
+if {$late ni {route grt}} {
+  error "LATE_STAGE $late: neither route nor grt"
+}
 
 source [file join [file dirname [info script]] slack_file.tcl]
 
 set stages [dict create \
   place [read_slacks $place_file] \
   cts   [read_slacks $cts_file] \
-  route [read_slacks $route_file]]
+  $late [read_slacks $late_file]]
 set endpoints $::env(ENDPOINTS)
 
 set report [open $::env(OUT) w]
@@ -24,7 +30,7 @@ puts $report [format "%-22s %s" "slack" "slow corner, without the stage margin"]
 puts $report ""
 
 set failures 0
-foreach {earlier later margin} [list place cts $::env(PLACE_MARGIN_PS) cts route $::env(CTS_MARGIN_PS)] {
+foreach {earlier later margin} [list place cts $::env(PLACE_MARGIN_PS) cts $late $::env(CTS_MARGIN_PS)] {
   set earlier_slacks [dict get $stages $earlier]
   set later_slacks [dict get $stages $later]
   if {[dict size $earlier_slacks] < $endpoints} {
