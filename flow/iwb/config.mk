@@ -57,6 +57,10 @@ export PDN_TCL             = $(BLOCK_DIR)/pdn/pdn.tcl
 
 export POST_FLOORPLAN_TCL     = $(BLOCK_DIR)/scan/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place/post_global_place.tcl
+export POST_RESIZE_TCL        = $(BLOCK_DIR)/place/post_resize.tcl
+
+# The flow clears HOLD_SLACK_MARGIN in the placement steps
+export PLACE_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
