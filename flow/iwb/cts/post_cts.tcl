@@ -364,6 +364,11 @@ utl::info FLW 317 "$::balance_buffers clock buffers inserted for balance"
 
 source [file join [file dirname [info script]] .. scan scan_order.tcl]
 
+# The chains' new nets are repaired as placement repaired the chains as
+# stitched then: the long links' buffers are sized and their wires split.
+estimate_parasitics -placement
+repair_design_helper
+
 # ----------------------------------------------------------------------------
 # SRAM branch and cfg_clk delays
 # ----------------------------------------------------------------------------

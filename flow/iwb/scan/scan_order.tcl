@@ -5,6 +5,7 @@
 # the chain, flops that share a clock leaf net are linked one after another,
 # so that most scan links see no skew and need no hold delay. Leaf groups
 # follow each other in nearest-neighbour order from the chain's scan_in pin.
+# Long links are buffered at their flops.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,6 +80,9 @@ foreach inst [$block getInsts] {
 
 set links_before 0
 set links_after 0
+set link_buffers 0
+set ::scan_link_limit 20.0
+set ::scan_link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $chain]
   set flops [lmap position [lsort -integer [dict keys $members]] { dict get $members $position }]
@@ -134,6 +138,37 @@ foreach chain [lsort -integer [dict keys $chains]] {
   $scan_out disconnect
   $scan_out connect $previous
   remove_dangling $old_net
+
+  # Long links
+  # A link's wire loads the output of its flop, which also drives
+  # functional logic. The new order leaves links of up to 220 um, and the
+  # scan output's link of 130 to 350 um, on such outputs; at the slow
+  # corner each um of link slows an SDFHx1 output by about 0.9 ps (90 um
+  # made trsp_tag_q[0] 83 ps slower). A link longer than 20 um therefore
+  # gets a buffer beside its flop, which drives the scan wire alone.
+  set loads [concat [lmap inst [lrange $order 1 end] { $inst findITerm SI }] [list $scan_out]]
+  foreach inst $order load $loads {
+    set output [$inst findITerm QN]
+    lassign [inst_centre $inst $dbu] x y
+    set box [$load getBBox]
+    set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set load_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($load_x - $x) + abs($load_y - $y) <= $::scan_link_limit} {
+      continue
+    }
+    set name scan_link_buffer_${chain}_[[odb::dbIntProperty_find $inst scan_position] getValue]
+    set buffer [odb::dbInst_create $block $::scan_link_master $name]
+    set link_net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $link_net
+    $load disconnect
+    $load connect $link_net
+    set flop_box [$inst getBBox]
+    $buffer setLocation [$flop_box xMin] [$flop_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+  }
 }
 
 utl::info FLW 404 "scan chains by clock leaf: $links_before links between leaves before, $links_after after"
+utl::info FLW 405 "scan links over $::scan_link_limit um: $link_buffers buffered at their flops"
