@@ -1,9 +1,10 @@
 # ============================================================================
-# post_global_place.tcl -- scan stitch and flow checks after placement
+# post_global_place.tcl -- scan stitch, gates and checks after placement
 # ============================================================================
-# Sourced as POST_GLOBAL_PLACE_TCL. The chains are stitched first, so that
-# the checks see them.
+# Sourced as POST_GLOBAL_PLACE_TCL. The chains are stitched and the clock
+# gates moved first, so that the checks see them.
 
 set place_dir [file dirname [info script]]
 source [file join $place_dir .. scan scan_stitch.tcl]
+source [file join $place_dir gate_place.tcl]
 source [file join $place_dir flow_checks.tcl]
