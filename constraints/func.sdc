@@ -18,7 +18,15 @@ create_clock -name cfg_clk  -period 2352 -waveform {0 1176} [get_ports cfg_clk]
 set in_flow [info exists ::env(STAGE_SETUP_MARGIN)]
 set stage_margin [expr {$in_flow ? $::env(STAGE_SETUP_MARGIN) : 0}]
 
-set_clock_uncertainty -setup [expr {35 + $stage_margin}] [all_clocks]
+# In the flow only, until the tree is built: ideal clocks carry neither the
+# tree's skew nor its on-chip variation, which the derates apply to the
+# part of the tree that launch and capture do not share. Between placement
+# and the tree of a71667b that cost 29 to 51 ps of setup slack (clock
+# columns of the stage loss split, 45.3 ps on the mean of its 20 largest
+# losses), so placement times with 40 ps more until the tree exists.
+set tree_estimate [expr {$in_flow && ![info exists ::clock_tree_built] ? 40 : 0}]
+
+set_clock_uncertainty -setup [expr {35 + $stage_margin + $tree_estimate}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # The two clocks reach their ports through separate routes from the divider,
@@ -27,7 +35,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # which an inter-clock value replaces, so the sum is given.
 set port_skew 20
 foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
-  set_clock_uncertainty -setup [expr {35 + $stage_margin + $port_skew}] \
+  set_clock_uncertainty -setup [expr {35 + $stage_margin + $tree_estimate + $port_skew}] \
     -from [get_clocks $launch] -to [get_clocks $capture]
   set_clock_uncertainty -hold [expr {8 + $port_skew}] \
     -from [get_clocks $launch] -to [get_clocks $capture]
