@@ -203,9 +203,11 @@ final: eco
 # ----------------------------------------------------------------------------
 
 # The scripts read the flow's results, or another run's when RESULTS is
-# given on the command line; that run is then not rebuilt here. MEASURE_RUN
-# names the run in each report.
-MEASURE_DEPENDS = $(if $(filter command line,$(origin RESULTS)),kit,final)
+# given on the command line; that run is then not rebuilt here. With
+# LATE_STAGE=grt (see measure-margins) the flow runs only to the global
+# route. MEASURE_RUN names the run in each report.
+LATE_STAGE ?= route
+MEASURE_DEPENDS = $(if $(filter command line,$(origin RESULTS)),kit,$(if $(filter grt,$(LATE_STAGE)),global_route,final))
 MEASURE_RUN ?= commit $(shell git rev-parse --short HEAD)
 MEASURE = $(WORK_HOME)/reports/measure
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -306,7 +308,6 @@ measure-slack-grt: $(MEASURE_DEPENDS)
 
 # The second boundary ends at the routed design, or with LATE_STAGE=grt at
 # the global route, whose run needs no detailed routing.
-LATE_STAGE ?= route
 LATE_SLACK = $(MEASURE)/slack_$(LATE_STAGE).txt
 STAGE_DATABASE_place = ODB=$(RESULTS)/3_place.odb
 STAGE_DATABASE_cts   = ODB=$(RESULTS)/4_cts.odb
@@ -366,7 +367,7 @@ PATH_CELLS = $(MEASURE)/$(PATH_CELLS_NAME)
 PATH_CELLS_SESSION = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl \
   $(OPENROAD) flow/iwb/reports/path_cells.tcl
 PATH_CELLS_COMPARE = ENDPOINTS=$(WORST_COUNT) COUNT=$(PATH_CELLS_COUNT) EARLIER=$(PATH_CELLS_FROM) \
-  LATER=$(PATH_CELLS_TO) RUN="$(MEASURE_RUN)" tclsh flow/iwb/reports/path_cells_compare.tcl
+  LATER=$(PATH_CELLS_TO) LIST="$(PATH_CELLS_LIST)" RUN="$(MEASURE_RUN)" tclsh flow/iwb/reports/path_cells_compare.tcl
 .PHONY: measure-path-cells
 
 measure-path-cells: measure-slack-$(PATH_CELLS_FROM) measure-slack-$(PATH_CELLS_TO)

@@ -89,8 +89,9 @@ foreach entry $entries {
   puts $report [format "  slack %.1f" $slack]
   puts $report "  start $start"
 
-  # Launch: the start register's late rising clock arrival, or a port's arrival
-  # A register's first cell row is then its clock to output.
+  # Launch: the start register's late rising clock arrival, or a port's
+  # arrival. A register's first cell row is then its clock to output. At
+  # placement the clocks are ideal: the edge is at 0 ps with no slew.
   set arrival [lindex $steps 0 1]
   set input_slew 0.0
   if {![get_property $start_pin is_port]} {
@@ -98,8 +99,12 @@ foreach entry $entries {
     if {[llength $clock_pins] != 1} {
       error "$name: start $start has no single register clock pin"
     }
-    set arrival [get_property $clock_pins arrival_max_rise]
-    set input_slew [get_property $clock_pins slew_max]
+    if {$::env(STAGE) eq "place"} {
+      set arrival 0.0
+    } else {
+      set arrival [get_property $clock_pins arrival_max_rise]
+      set input_slew [get_property $clock_pins slew_max]
+    }
   }
   puts $report [format "  launch %.1f" $arrival]
   puts $report [format "  capture %.1f" $capture]

@@ -11,7 +11,8 @@
 # its start, for the earlier session, which then times the same path.
 # Compare writes, for each endpoint, every cell of the later path beside
 # the same instance on the earlier path. Further inputs from the
-# environment: ENDPOINTS, COUNT, EARLIER, LATER, RUN, OUT (compare only).
+# environment: ENDPOINTS, COUNT, EARLIER, LATER, RUN, OUT (compare only),
+# LIST (the endpoint file, when the endpoints were listed, not the losers).
 
 source [file join [file dirname [info script]] slack_file.tcl]
 
@@ -113,7 +114,9 @@ switch $mode {
     puts $report "Path cells: each cell of the later stage's worst path, at both stages"
     puts $report [format "%-12s %s" run $::env(RUN)]
     puts $report [format "%-12s %s" stages "$e and $l, slow corner, without the stage margin"]
-    puts $report [format "%-12s %s" endpoints "the $::env(COUNT) largest losses among the $::env(ENDPOINTS) worst at $e"]
+    puts $report [format "%-12s %s" endpoints [expr {[info exists ::env(LIST)] && $::env(LIST) ne "" ?
+      "[dict size $later] listed in [file tail $::env(LIST)]" :
+      "the $::env(COUNT) largest losses among the $::env(ENDPOINTS) worst at $e"}]]
     puts $report [format "%-12s %s" columns "master; input slew, wire delay into the cell, cell delay (ps); load and its wire part (fF); fanout"]
     puts $report [format "%-12s %s" "" "each as $e then $l; a cell missing at $e was inserted after it"]
     puts $report ""
