@@ -359,6 +359,7 @@ measure-loss: measure-loss-paths
 # input slew and delay at both: the later session names each path's start,
 # and the earlier session times the path from that start. PATH_CELLS_LIST,
 # when given, names a file of endpoints to take instead of the losers.
+# The whole table stays in the build; runs/measure gets its summary.
 PATH_CELLS_FROM  ?= place
 PATH_CELLS_TO    ?= cts
 PATH_CELLS_COUNT ?= 40
@@ -380,10 +381,66 @@ measure-path-cells: measure-slack-$(PATH_CELLS_FROM) measure-slack-$(PATH_CELLS_
 	$(PATH_CELLS_COMPARE) starts $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt $(PATH_CELLS)/endpoints_$(PATH_CELLS_FROM).txt
 	STAGE=$(PATH_CELLS_FROM) $(STAGE_DATABASE_$(PATH_CELLS_FROM)) ENDPOINT_LIST=$(PATH_CELLS)/endpoints_$(PATH_CELLS_FROM).txt \
 	  OUT=$(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS_SESSION) > $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).log 2>&1
-	$(call measure,$(PATH_CELLS_NAME), \
-	  OUT=$(MEASURE)/$(PATH_CELLS_NAME).txt $(PATH_CELLS_COMPARE) compare \
+	@OUT=$(MEASURE)/$(PATH_CELLS_NAME).txt $(PATH_CELLS_COMPARE) compare \
 	  $(MEASURE)/slack_$(PATH_CELLS_FROM).txt $(MEASURE)/slack_$(PATH_CELLS_TO).txt \
-	  $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt)
+	  $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt \
+	  > $(MEASURE)/$(PATH_CELLS_NAME).log 2>&1; status=$$?; \
+	if [ -s $(MEASURE)/$(PATH_CELLS_NAME).txt ]; then \
+	  { sed -n '1,6p' $(MEASURE)/$(PATH_CELLS_NAME).txt; sed -n '/^Mean change/,$$p' $(MEASURE)/$(PATH_CELLS_NAME).txt; } \
+	    > runs/measure/$(PATH_CELLS_NAME).txt; \
+	else { echo "$(PATH_CELLS_NAME): no report, exit status $$status"; tail -n 3 $(MEASURE)/$(PATH_CELLS_NAME).log; } \
+	  > runs/measure/$(PATH_CELLS_NAME).txt; fi; \
+	cat runs/measure/$(PATH_CELLS_NAME).txt; exit $$status
+
+# Largest wire delay into the loads of every net of FANOUT_MIN loads or
+# more, estimated at stages FANOUT_FROM and FANOUT_TO, by fanout class
+FANOUT_FROM ?= cts
+FANOUT_TO   ?= grt
+FANOUT_MIN  ?= 8
+FANOUT_WIRES = SDC=constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl \
+  MIN_FANOUT=$(FANOUT_MIN) $(OPENROAD) flow/iwb/reports/fanout_wires.tcl
+.PHONY: measure-fanout-wires measure-compare-negative
+
+measure-fanout-wires: $(MEASURE_DEPENDS)
+	@mkdir -p $(MEASURE)/fanout runs/measure
+	@for stage in $(FANOUT_FROM) $(FANOUT_TO); do \
+	  echo "wire delays by fanout, $$stage"; \
+	  case $$stage in \
+	    cts) database="$(STAGE_DATABASE_cts)" ;; \
+	    grt) database="$(STAGE_DATABASE_grt)" ;; \
+	    *) echo "fanout wires: stage $$stage is neither cts nor grt"; exit 1 ;; \
+	  esac; \
+	  env STAGE=$$stage $$database OUT=$(MEASURE)/fanout/nets_$$stage.txt $(FANOUT_WIRES) \
+	    > $(MEASURE)/fanout/nets_$$stage.log 2>&1 || { tail -n 3 $(MEASURE)/fanout/nets_$$stage.log; exit 1; }; \
+	done
+	$(call measure,fanout_wires, \
+	  EARLIER=$(FANOUT_FROM) LATER=$(FANOUT_TO) RUN="$(MEASURE_RUN)" OUT=$(MEASURE)/fanout_wires.txt \
+	  tclsh flow/iwb/reports/fanout_wires_compare.tcl $(MEASURE)/fanout/nets_$(FANOUT_FROM).txt \
+	  $(MEASURE)/fanout/nets_$(FANOUT_TO).txt)
+
+# The path cell and fanout comparisons on files cut short must fail. Runs
+# after make measure-path-cells and measure-fanout-wires, on their files.
+measure-compare-negative: NEGATIVE = $(MEASURE)/negative_compare
+measure-compare-negative:
+	@for file in $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt \
+	  $(MEASURE)/fanout/nets_$(FANOUT_FROM).txt $(MEASURE)/fanout/nets_$(FANOUT_TO).txt; do \
+	  [ -s $$file ] || { echo "$$file is missing: run make measure-path-cells measure-fanout-wires first"; exit 1; }; \
+	done
+	@rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE) runs/measure
+	@printf "Comparisons on bad inputs, $(MEASURE_RUN)\n\n" > $(NEGATIVE)/negative.txt
+	head -c 20000 $(PATH_CELLS)/cells_$(PATH_CELLS_TO).txt > $(NEGATIVE)/cells_$(PATH_CELLS_TO).txt
+	$(call expect_failure,path cells with the $(PATH_CELLS_TO) cells file cut at 20 kB, \
+	  OUT=$(NEGATIVE)/path_cells.txt $(PATH_CELLS_COMPARE) compare $(MEASURE)/slack_$(PATH_CELLS_FROM).txt \
+	  $(MEASURE)/slack_$(PATH_CELLS_TO).txt $(PATH_CELLS)/cells_$(PATH_CELLS_FROM).txt \
+	  $(NEGATIVE)/cells_$(PATH_CELLS_TO).txt, \
+	  $(NEGATIVE)/path_cells.txt)
+	head -c 20000 $(MEASURE)/fanout/nets_$(FANOUT_TO).txt > $(NEGATIVE)/nets_$(FANOUT_TO).txt
+	$(call expect_failure,fanout wires with the $(FANOUT_TO) nets file cut at 20 kB, \
+	  EARLIER=$(FANOUT_FROM) LATER=$(FANOUT_TO) RUN="$(MEASURE_RUN)" OUT=$(NEGATIVE)/fanout_wires.txt \
+	  tclsh flow/iwb/reports/fanout_wires_compare.tcl $(MEASURE)/fanout/nets_$(FANOUT_FROM).txt \
+	  $(NEGATIVE)/nets_$(FANOUT_TO).txt, \
+	  $(NEGATIVE)/fanout_wires.txt)
+	cp $(NEGATIVE)/negative.txt runs/measure/compare_negative.txt
 
 # The split on a clock tree parts file that lacks the first endpoint's
 # launch line must fail. Its record stands apart from make measure-negative.
