@@ -61,6 +61,15 @@ if {!$in_flow} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# In the flow only: no net drives more than 23 loads. Until the global
+# route, a net's wire delays are estimated from its placement, and on
+# a71667b the global route added a median 3.8 ps to that estimate on nets
+# of 16 to 23 loads but 7.6 to 17.3 ps on nets of 24 loads or more (make
+# measure-fanout-wires), so design repair splits the larger nets.
+if {$in_flow} {
+  set_max_fanout 23 [current_design]
+}
+
 # On-chip variation derates of the kit
 source flow/kit/asap7/derates.sdc
 
