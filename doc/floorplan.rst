@@ -308,9 +308,10 @@ middle of the block's width. The tree builder of the flow builds an H-tree
 over the free registers, clustered by the builder (10 sinks within 50 um
 per leaf buffer on the routed runs), a second H-tree over the clock gates,
 and a local tree below each gate, all of ``BUFx12`` buffers in LVT. The
-gates are placed by the timing-driven placer next to their registers, and
-each becomes the LVT gate of twice the RTL's drive before the tree is
-built, so that its delay into its local tree varies little with the
+gates are placed by the timing-driven placer and then moved to the centre
+of their gated pins (gate_place.tcl), where the tree builder would move
+them, so that placement times their enable wires. Each becomes the LVT gate
+of twice the RTL's drive before the tree is built, so that its delay into its local tree varies little with the
 tree's size. The SRAMs hang on a branch of their own (pre_cts.tcl and
 post_cts.tcl), delayed to the registers' mean arrival. Clock nets route on
 M4 to M7; the builder puts its double-spacing rule on the upper levels.

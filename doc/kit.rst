@@ -377,6 +377,19 @@ The first loss is at clock gate enables and counters whose clock pins are
 reached ahead of or after the registers once the tree is built. The second
 is at the ingress header queue. Both stand open in signoff/pending.
 
+Causes
+------
+
+Three further targets find the causes of a loss. With ``LATE_STAGE=grt``,
+``make measure-margins`` and ``make measure-loss`` end their second boundary
+at the global route, so that a run without detailed routing can be judged.
+``make measure-path-cells`` lists every cell of the worst paths of the
+largest losers with its master, load, input slew and delay at both stages.
+``make measure-fanout-wires`` compares the wire delay estimates of two
+stages by fanout class. ``make measure-compare-negative`` shows that both
+comparisons fail on inputs cut short. The causes found on a71667b and the
+fixes are in runs/stage_margins_d9b9094.rst.
+
 
 ==============
 Routing layers
