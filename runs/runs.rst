@@ -11,6 +11,8 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+d9b9094    global rt.   +15.4      0         +5.7      0         --    --          stage_margins_d9b9094.rst
+b7d74b3    global rt.   +31.3      0         +9.1      0         --    --          stage_margins_d9b9094.rst
 a71667b    routed       -7.9       -87.5     -5.3 FF   --        0     8,562       route_a71667b.rst
 a71667b    global rt.   +6.4       0         +8.5      0         --    --          route_a71667b.rst
 a71667b    clock tree   -3.5       -17.8     +9.3      --        --    --          route_a71667b.rst
