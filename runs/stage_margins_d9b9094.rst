@@ -240,5 +240,9 @@ endpoints), still over the margin by that clock part and their wires.
   placement slack that timing-driven placement sees.
 * The scan chains of run A and run B were not flushed (make scan-flush on
   4_cts.odb), and no sign-off check ran on either run.
+* The a71667b fanout table came from fanout_wires.tcl sessions and the
+  comparison run by hand with the arguments of ``make
+  measure-fanout-wires``, before the target existed. The target itself has
+  run only through ``make measure-compare-negative``.
 * Each fix was judged only in combination: run A holds four fixes and
   run B adds the fifth.
