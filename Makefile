@@ -131,6 +131,28 @@ place-report: place
 	cp $(PLACE_REPORT)/summary.txt $(PLACE_REPORT)/worst_endpoints.txt $(PLACE_REPORT)/overflow.txt runs/place/
 	cp $(PLACE_REPORT)/worst_core_path.txt runs/place/
 
+# Distance from each port's pin to its driver or farthest load, on the
+# placed database with the placement estimate, or on PORT_NETS_ODB with
+# PORT_NETS_SPEF. PORT_NETS_RECORD, when given, receives a copy of the report.
+PORT_NETS          = $(WORK_HOME)/reports/port_nets
+PORT_NETS_ODB     ?= $(RESULTS)/3_place.odb
+PORT_NETS_SPEF    ?=
+PORT_NETS_RUN     ?= commit $(shell git rev-parse --short HEAD)
+PORT_NETS_DEPENDS  = $(if $(filter command line,$(origin RESULTS) $(origin PORT_NETS_ODB)),kit,place)
+.PHONY: port-nets
+
+port-nets: $(PORT_NETS_DEPENDS)
+	@mkdir -p $(PORT_NETS)
+	@rm -f $(PORT_NETS)/port_nets.txt
+	@ODB=$(PORT_NETS_ODB) SPEF=$(PORT_NETS_SPEF) LAYER_RC=$(KIT_BUILD)/layer_rc.tcl LIB_FILES="$(SLOW_LIBS)" \
+	  COUNT=30 RUN="$(PORT_NETS_RUN)" OUT=$(PORT_NETS)/port_nets.txt DETAIL=$(PORT_NETS)/port_nets_all.txt \
+	  $(OPENROAD) flow/iwb/reports/port_nets.tcl > $(PORT_NETS)/port_nets.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || [ ! -s $(PORT_NETS)/port_nets.txt ]; then \
+	  echo "port nets: no report, exit status $$status"; tail -n 3 $(PORT_NETS)/port_nets.log; exit 1; \
+	fi
+	@cat $(PORT_NETS)/port_nets.txt
+	@if [ -n "$(PORT_NETS_RECORD)" ]; then cp $(PORT_NETS)/port_nets.txt $(PORT_NETS_RECORD); fi
+
 # ----------------------------------------------------------------------------
 # Scan: flush every chain of the placed netlist
 # ----------------------------------------------------------------------------
