@@ -1,9 +1,10 @@
 # ============================================================================
-# post_global_place.tcl -- scan stitch and flow checks after placement
+# post_global_place.tcl -- scan stitch, port buffers and flow checks
 # ============================================================================
 # Sourced as POST_GLOBAL_PLACE_TCL. The chains are stitched first, so that
-# the checks see them.
+# the scan ports' buffers are placed with the others and the checks see them.
 
 set place_dir [file dirname [info script]]
 source [file join $place_dir .. scan scan_stitch.tcl]
+source [file join $place_dir port_buffers.tcl]
 source [file join $place_dir flow_checks.tcl]

@@ -36,10 +36,9 @@ proc nearest_keys {items x y} {
   return $order
 }
 
-# The net that the scan output leaves keeps its buffers, and its name is the
-# port's, so the netlist writer would drive the port from it as well. The
-# buffers that now drive nothing are removed, up to the first net that has
-# other loads.
+# The net that the scan output's buffer leaves may keep the repair buffers
+# that led to it. The buffers that now drive nothing are removed, up to the
+# first net that has other loads.
 proc remove_dangling {net} {
   set block [ord::get_db_block]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -130,9 +129,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
     [odb::dbIntProperty_find $inst scan_position] setValue $position
     incr position
   }
-  set old_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
+
+  # The chain ends at the buffer that drives the scan output at its pin
+  set port_buffer [[[$scan_out getNet] getFirstOutput] getInst]
+  set buffer_input [$port_buffer findITerm A]
+  set old_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $previous
   remove_dangling $old_net
 }
 

@@ -75,6 +75,20 @@ proc box_centre {box dbu} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Buffer at a pin x y, inside the core's bounding box
+proc pin_buffer {name pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  lassign $pin pin_x pin_y
+  set core [$block getCoreArea]
+  set buffer_x [expr {max([$core xMin], min([$core xMax] - $dbu, round($pin_x * $dbu)))}]
+  set buffer_y [expr {max([$core yMin], min([$core yMax] - $dbu, round($pin_y * $dbu)))}]
+  $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops and pins
 # ----------------------------------------------------------------------------
@@ -150,16 +164,11 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     $scan_in connect $previous
   }
 
-  # Port buffer
+  # Port buffers
   # The chains are stitched after the flow has buffered its ports, so each
-  # scan input gets its buffer here, at the pin inside the core.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
-  lassign [dict get $scan_in_pins $chain] pin_x pin_y
-  set core [$block getCoreArea]
-  set buffer_x [expr {max([$core xMin], min([$core xMax] - 1.0 * $dbu, round($pin_x * $dbu)))}]
-  set buffer_y [expr {max([$core yMin], min([$core yMax] - 1.0 * $dbu, round($pin_y * $dbu)))}]
-  $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
-  $buffer setPlacementStatus PLACED
+  # scan port gets its buffer here; port_buffers.tcl puts it on the rows at
+  # its pin.
+  set buffer [pin_buffer scan_in_buffer_$chain [dict get $scan_in_pins $chain]]
   [$buffer findITerm A] connect $previous
   set previous [odb::dbNet_create $block scan_in_buffered_$chain]
   [$buffer findITerm Y] connect $previous
@@ -173,7 +182,14 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     odb::dbIntProperty_create $inst scan_position $position
     incr position
   }
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  set buffer [pin_buffer scan_out_buffer_$chain [dict get $scan_out_pins $chain]]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$port_net eq "NULL"} {
+    utl::error FLW 406 "scan: a net named scan_out\[$chain\] exists already"
+  }
+  [$buffer findITerm Y] connect $port_net
+  [$block findBTerm "scan_out\[$chain\]"] connect $port_net
 
   set points [concat [list [dict get $scan_in_pins $chain]] \
     [lmap flop $flops {lrange $flop 1 2}] [list [dict get $scan_out_pins $chain]]]
