@@ -651,6 +651,9 @@ FLOW_CHECKS_DEPENDS = $(if $(filter command line,$(origin RESULTS)),kit,global_p
 TOP_SIGNAL_LAYER          = M7
 UTILIZATION_TOLERANCE_PCT = 0.5
 
+# Pin to port buffer, derived in doc/floorplan.rst
+PORT_BUFFER_LIMIT_UM = 5
+
 FLOW_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
   VIA_IN_PIN_MAX_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y FASTROUTE_TCL TAPCELL_TCL SET_RC_TCL
 FLOW_FILES = $(sort $(shell find flow -name '*.tcl' -o -name '*.mk'))
@@ -660,6 +663,7 @@ FLOW_FILES = $(sort $(shell find flow -name '*.tcl' -o -name '*.mk'))
 PLACED_CHECKS = FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(strip $(1)) \
   PLACED_STAGE=$(FLOW_CHECKS_STAGE) SETTINGS=$(strip $(2)) UTILIZATION_TARGET_PCT=$(strip $(3)) \
   UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) \
+  PORT_BUFFER_LIMIT_UM=$(PORT_BUFFER_LIMIT_UM) \
   FLOW_FILES="$(FLOW_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RUN="$(FLOW_CHECKS_RUN)" OUT=$(strip $(4)) \
   $(OPENROAD) flow/iwb/reports/placed_checks.tcl
 
@@ -710,6 +714,8 @@ flow-checks-negative: $(FLOW_CHECKS_DEPENDS)
 	  $(FLOW_CHECKS_NEGATIVE)/keep_out.odb,$(FLOW_CHECKS_NEGATIVE)/settings.txt,$(UTILIZATION_TARGET_PCT))
 	$(call flow_check_failure,pin edges,ing_valid moved to the south edge, \
 	  $(FLOW_CHECKS_NEGATIVE)/pin_edge.odb,$(FLOW_CHECKS_NEGATIVE)/settings.txt,$(UTILIZATION_TARGET_PCT))
+	$(call flow_check_failure,port buffers,the buffer of s_axil_rdata[0] moved 30 um from its pin, \
+	  $(FLOW_CHECKS_NEGATIVE)/port_buffer.odb,$(FLOW_CHECKS_NEGATIVE)/settings.txt,$(UTILIZATION_TARGET_PCT))
 	$(call flow_check_failure,scan chains,chain 4 cut before position 300, \
 	  $(FLOW_CHECKS_NEGATIVE)/scan_cut.odb,$(FLOW_CHECKS_NEGATIVE)/settings.txt,$(UTILIZATION_TARGET_PCT))
 	$(call flow_check_failure,routing layers,MAX_ROUTING_LAYER=M8, \

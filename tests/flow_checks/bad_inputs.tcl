@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Inputs from the environment: PLACED_ODB, DIR. Writes pin_edge.odb,
-# keep_out.odb, scan_cut.odb and macro_facing.odb to DIR.
+# keep_out.odb, port_buffer.odb, scan_cut.odb and macro_facing.odb to DIR.
 
 proc read_copy {} {
   set db [odb::dbDatabase_create]
@@ -46,6 +46,15 @@ $tap setLocation [expr {[[$macro getBBox] xMin] + [microns $block 10.8]}] \
   [expr {[[$macro getBBox] yMin] - [microns $block 0.5] - [[$tap getMaster] getHeight]}]
 $tap setPlacementStatus $status
 write_copy $block keep_out
+
+# Port buffer: the buffer of s_axil_rdata[0], on the north edge, 30 um south
+set block [read_copy]
+set buffer [[[[$block findBTerm {s_axil_rdata[0]}] getNet] getFirstOutput] getInst]
+set status [$buffer getPlacementStatus]
+$buffer setPlacementStatus PLACED
+$buffer setLocation [[$buffer getBBox] xMin] [expr {[[$buffer getBBox] yMin] - [microns $block 30.0]}]
+$buffer setPlacementStatus $status
+write_copy $block port_buffer
 
 # Scan chain: chain 4 cut before position 300
 set block [read_copy]

@@ -5,7 +5,7 @@
 # Inputs from the environment: FLOORPLAN_ODB, PLACED_ODB, PLACED_STAGE
 # (global or detailed), SETTINGS (the flow's settings, one "NAME: value" a
 # line), FLOW_FILES, PLATFORM_DIR, UTILIZATION_TARGET_PCT,
-# UTILIZATION_TOLERANCE_PCT, TOP_SIGNAL_LAYER, RUN, OUT.
+# UTILIZATION_TOLERANCE_PCT, TOP_SIGNAL_LAYER, PORT_BUFFER_LIMIT_UM, RUN, OUT.
 
 read_db $::env(FLOORPLAN_ODB)
 set floorplan [ord::get_db_block]
@@ -366,6 +366,78 @@ dict for {edge count} $edge_count {
   append figure " $count $edge,"
 }
 record "pin edges" $failures [string trimright $figure ,]
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# Each signal port's net joins its pin to one buffer, whose pin lies within
+# the limit of the port's pin, and the net is kept from the resizer. Constant
+# outputs (a tie cell), inputs without a load and clock inputs are counted.
+set limit $::env(PORT_BUFFER_LIMIT_UM)
+set failures {}
+set buffered 0
+set tied 0
+set unloaded 0
+set clock_inputs 0
+set farthest 0.0
+set farthest_port ""
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    lappend failures "$name has no net"
+    continue
+  }
+  if {[$port getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK"} {
+    incr clock_inputs
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$port getIoType] eq "INPUT" && [llength $iterms] == 0} {
+    incr unloaded
+    continue
+  }
+  if {[llength $iterms] != 1} {
+    lappend failures "$name: [llength $iterms] cells on its net [$net getName]"
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[$port getIoType] eq "OUTPUT" && [string match TIE* $master]} {
+    incr tied
+    continue
+  }
+  if {![string match BUF* $master]} {
+    lappend failures "$name: its net ends at [$inst getName] ($master), not a buffer"
+    continue
+  }
+  incr buffered
+  set pin [$port getBBox]
+  set cell_pin [$iterm getBBox]
+  set reach [um [expr {abs(([$pin xMin] + [$pin xMax]) - ([$cell_pin xMin] + [$cell_pin xMax])) / 2.0
+    + abs(([$pin yMin] + [$pin yMax]) - ([$cell_pin yMin] + [$cell_pin yMax])) / 2.0}]]
+  if {$reach > $farthest} {
+    set farthest $reach
+    set farthest_port $name
+  }
+  if {$reach > $limit} {
+    lappend failures [format "%s: buffer %s %.2f um from the pin" $name [$inst getName] $reach]
+  }
+  if {![$net isDoNotTouch]} {
+    lappend failures "$name: its net [$net getName] is open to the resizer"
+  }
+}
+if {$buffered == 0} {
+  lappend failures "no port buffer found"
+}
+record "port buffers" $failures [format "%d port buffers, the farthest %.2f um from its pin (%s), limit %.1f um;\
+  %d outputs tied, %d inputs without a load, %d clock inputs" $buffered $farthest $farthest_port $limit \
+  $tied $unloaded $clock_inputs]
 
 # ----------------------------------------------------------------------------
 # Scan chains
