@@ -273,6 +273,49 @@ the longest route from them to a register is about equal to the east and to
 the west. The IOMMU pins face the south band, where the link registers start
 the way east to the stream table and the invalidation unit.
 
+Port buffers
+------------
+
+Every signal port is joined to one buffer that sits at its pin, so that the
+port net inside the block is about a micrometre long. OpenROAD-flow-scripts
+inserts the buffers (``buffer_ports``) before global placement, and the scan
+stitch adds those of the scan ports. Timing-driven global placement puts
+each buffer near the logic that it serves, up to 204 um from its pin at
+detailed placement of the flow of cef90bf. A long port net makes the
+block's Liberty models early at an output, since their load table has no
+wire resistance, and loads the top's driver at an input
+(runs/views_ports_PORTSCOMMIT.rst).
+
+``flow/iwb/place/port_buffers.tcl`` runs after global placement and the
+scan stitch. It finds each port's buffer by query: the one load of an input,
+or the driver of an output that drives the port alone. A tie cell drives
+each constant output, and inputs that the design does not read have no
+load; neither has a buffer. Clock inputs start their trees. The script
+stops at any other port whose net is not one buffer. Every port buffer
+becomes ``BUFx2_ASAP7_75t_L``, the cell that ``buffer_ports`` inserts, since
+the larger buffers that placement's repair left on some port nets crowd
+the rows beside the pins. Each buffer then takes the free site nearest the
+point of the core next to its pin, on the core polygon's edge, so that the
+pins on the notch's edges are served from the rows beside the notch. Taps
+and the buffers placed before it are the only cells counted as taken.
+Legalization moves the buffers by up to about 2 um.
+
+The port net is kept from the resizer (``dont_touch`` on the net), so that
+no repair removes the buffer or adds a cell between it and the pin. The
+resizer buffers the long net inside the block instead. The buffer itself
+is not kept from the resizer, because ``repair_design`` stops with RSZ-3006
+when it must insert a buffer in front of a cell that is.
+
+The flow checks hold each buffer within 5 um of its pin, measured from the
+pin's centre to the buffer's pin. Five micrometres of M2 to M5 wire have
+about 0.2 kilohm and 0.8 fF, so the wire that the model's lumped table
+leaves out delays an output into the top's 5 fF by about 1 ps, against the
+5 ps limit of the model check.
+
+The topmost translation pins (``iommu_trsp_*``, y 49.9 to 51.1 um) lie
+beside the keep-out of the data macro ``u_bank0_0``, where the west edge has
+no row. Their buffers sit in the rows below, 2 to 3 um from the pins.
+
 
 ==========
 Clock tree
@@ -436,6 +479,9 @@ Keep-outs       No row, fixed cell or other macro within   Section `Placement ru
                 blockage over the notch
 Pin edges       Every signal port on the edge and layer    Section `Pins`_
                 of its interface
+Port buffers    Each signal port's net ends at one         Section `Port buffers`_
+                buffer, within 5 um of the pin, and is
+                kept from the resizer
 Scan chains     16 chains from ``scan_in[n]`` to           ``scan_stitch.tcl``,
                 ``scan_out[n]``, 15 on ``core_clk`` and    specification, scan mode
                 one on ``cfg_clk``, each domain's flops

@@ -62,16 +62,18 @@ foreach port [$block getBTerms] {
   utl::error FLW 121 "port $name: [llength $cells] cells on net [$net getName], not one buffer"
 }
 
-# An output's buffer drives only its pin and the top's load, so each is the
-# cell that buffer_ports and the scan stitch insert; a larger buffer that
-# placement's repair left there is swapped to it. An input's buffer keeps
-# the size that repair gave it for the net that it drives inside the block.
-set output_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Every port buffer is the cell that buffer_ports and the scan stitch
+# insert. Placement's repair left larger buffers on some port nets, up to
+# 1.2 um wide; at the pins they would crowd the rows beside each other, and
+# at an output the buffer drives only the pin and the top's load. They are
+# swapped, and repair buffers the nets inside the block that an input's
+# buffer now drives.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set swapped 0
 foreach entry $port_buffers {
   lassign $entry port inst
-  if {[$port getIoType] eq "OUTPUT" && [$inst getMaster] ne $output_master} {
-    $inst swapMaster $output_master
+  if {[$inst getMaster] ne $port_master} {
+    $inst swapMaster $port_master
     incr swapped
   }
 }
@@ -217,5 +219,5 @@ foreach entry $port_buffers {
 }
 
 utl::info FLW 123 [format "%d port buffers placed at their pins, the farthest %.2f um from its pin\
-  (cell centre), %d output buffers swapped to %s; %d outputs tied, %d inputs without a load" \
-  [llength $port_buffers] $farthest $swapped [$output_master getName] [llength $tied] [llength $unloaded]]
+  (cell centre), %d buffers swapped to %s; %d outputs tied, %d inputs without a load" \
+  [llength $port_buffers] $farthest $swapped [$port_master getName] [llength $tied] [llength $unloaded]]
