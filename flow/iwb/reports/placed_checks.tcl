@@ -473,7 +473,9 @@ if {[llength $scan_ports] != 2 * $chain_count} {
 }
 
 # Next elements of a chain on a net: scan inputs of scan flops and scan_out
-# ports, through buffers where the net has neither
+# ports, through buffers where the net has neither. A chain's last flop may
+# lie 350 um from its scan output's buffer, and repair buffers that wire
+# about every 60 um, so up to 12 buffers are followed.
 proc chain_targets {net depth} {
   set targets {}
   foreach iterm [$net getITerms] {
@@ -525,7 +527,7 @@ dict for {domain chains} $domain_chains {
     set chain_flops {}
     set complete 0
     while {1} {
-      set targets [chain_targets $net 4]
+      set targets [chain_targets $net 12]
       if {[llength $targets] == 0} {
         lappend failures "chain $chain: cut after [llength $chain_flops] flops, net [$net getName] reaches no scan input"
         break
