@@ -284,7 +284,7 @@ each buffer near the logic that it serves, up to 204 um from its pin at
 detailed placement of the flow of cef90bf. A long port net makes the
 block's Liberty models early at an output, since their load table has no
 wire resistance, and loads the top's driver at an input
-(runs/views_ports_PORTSCOMMIT.rst).
+(runs/views_ports_7955ac5.rst).
 
 ``flow/iwb/place/port_buffers.tcl`` runs after global placement and the
 scan stitch. It finds each port's buffer by query: the one load of an input,
@@ -298,7 +298,12 @@ the rows beside the pins. Each buffer then takes the free site nearest the
 point of the core next to its pin, on the core polygon's edge, so that the
 pins on the notch's edges are served from the rows beside the notch. Taps
 and the buffers placed before it are the only cells counted as taken.
-Legalization moves the buffers by up to about 2 um.
+Legalization moved the buffers by up to 2.0 um in the placement run of
+0ccd704. The clock tree and global routing stages legalize again after
+their hold repair, and on the run of 7955ac5 they moved the input buffers
+of the notch's west edge by up to 13.6 um, where the hold cells behind
+those inputs fill the rows. The flow does not yet keep the buffers on their
+sites after placement (signoff/pending, port_buffers).
 
 The port net is kept from the resizer (``dont_touch`` on the net), so that
 no repair removes the buffer or adds a cell between it and the pin. The
@@ -314,7 +319,9 @@ leaves out delays an output into the top's 5 fF by about 1 ps, against the
 
 The topmost translation pins (``iommu_trsp_*``, y 49.9 to 51.1 um) lie
 beside the keep-out of the data macro ``u_bank0_0``, where the west edge has
-no row. Their buffers sit in the rows below, 2 to 3 um from the pins.
+no row. Their buffers sit in the rows below, up to 4.4 um from the pins at
+detailed placement of 7955ac5, the farthest of all port buffers. On that
+run the farthest output buffer is 2.8 um from its pin.
 
 
 ==========
@@ -539,10 +546,18 @@ Routing layers  5 settings and 10 lines of 38 files at   same
 Macro facing    20 of 20, least clearance 7.000 um       same
 ==============  =======================================  ========================
 
+The port buffer check came later. On the placement run of 7955ac5 it
+passes at commit 7cb39eb with 1,584 buffers, the farthest 3.78 um from its
+pin on the globally placed database and 4.38 um on the detailed placed one
+(runs/views_ports/flow_checks_7cb39eb.txt and
+flow_checks_7cb39eb_detailed.txt).
+
 ``make flow-checks-negative`` makes bad inputs in the build folder and
 passes only when each check fails on its own: a target of 40%, a tap cell
 0.5 um below a data macro, ``ing_valid`` moved to the south edge, chain 4
-cut before position 300, ``MAX_ROUTING_LAYER=M8``, and the east macro of
+cut before position 300, the buffer of ``s_axil_rdata[0]`` moved 30 um from
+its pin (added at commit 7cb39eb, runs/views_ports/),
+``MAX_ROUTING_LAYER=M8``, and the east macro of
 data column 0 mirrored. Each failed as it must
 (runs/flow_checks_863340d_negative.txt, same commit).
 

@@ -407,9 +407,14 @@ Output                    Net inside      Model early, SS  Model early, FF
 The model's table holds the driver's delay over a lumped load. Where the
 driver is far from the pin, the top's 5 fF sits at the end of a resistive
 wire and adds more delay than the table gives. The record is
-runs/views_863340d.rst, and the miss stands in signoff/pending. The top
+runs/views_863340d.rst, and the miss stands in signoff/pending. On the
+routed run of a71667b the check fails on 28 arcs at the same four outputs,
+by up to 15.2 ps, and 221 of the 817 outputs lie more than 5 um from their
+drivers (runs/views_ports_7955ac5.rst). From commit 7955ac5 the flow places
+every port's buffer at its pin (doc/floorplan.rst, section Port buffers),
+but no routed run of it has been made. Until one passes the check, the top
 must take these outputs' clock-to-output from the report's block column, or
-add 20 ps to their arcs, until they have buffers at their pins.
+add 20 ps to their arcs.
 
 The OCV columns are what the top adds to the models' setup and hold arcs to
 time the block's inside as its own sign-off does: up to 54.5 ps on setup

@@ -11,6 +11,10 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+7955ac5    global rt.   +17.8      0         -7.4 FF   0         --    --          views_ports_7955ac5.rst
+7955ac5    clock tree   -5.5       -5.5      +7.3      --        --    --          views_ports_7955ac5.rst
+7955ac5    placement    -13.6      -77.9     --        --        --    8,081       views_ports_7955ac5.rst
+cef90bf    placement    -14.8      -83.0     --        --        --    8,069       views_ports_7955ac5.rst
 a71667b    routed       -7.9       -87.5     -5.3 FF   --        0     8,562       route_a71667b.rst
 a71667b    global rt.   +6.4       0         +8.5      0         --    --          route_a71667b.rst
 a71667b    clock tree   -3.5       -17.8     +9.3      --        --    --          route_a71667b.rst
@@ -36,6 +40,10 @@ acacd97    clock tree   -8.8       -26.2     +9.4      --        --    8,274    
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 
 Commits 49a2918 and 47b89eb had 16 stream entries; every later run has 8.
+The rows of 7955ac5 and cef90bf come from the flow's own reports as those
+of a71667b do; the placement rows after detailed placement with the 60 ps
+margin. The placement of cef90bf is that of a71667b (the same distances
+and slack).
 Hold before the clock tree is read with ideal clocks and is not a hold
 figure of the design. From the clock tree on, slack is read with propagated
 clocks and the 30 ps post-CTS margin, on placement parasitics after the tree
