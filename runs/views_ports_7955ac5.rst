@@ -202,7 +202,13 @@ buffer check (runs/views_ports/flow_checks_7cb39eb_global_route.txt)::
   buffers on their sites after placement. Fixing them (FIRM) from the clock
   tree stage on is the next step. It needs care, since the resizer still
   sizes a port buffer now and then (one input here), and a wider fixed cell
-  overlaps its neighbours.
+  overlaps its neighbours. A trial outside the committed flow set every
+  buffer on a ``dont_touch`` port net to FIRM at the start of
+  ``pre_cts.tcl`` and reran ``make cts`` on this placement: every buffer
+  stayed within 4.38 um of its pin, the flow checks passed on
+  ``4_cts.odb``, and the stage reported setup -5.6 ps (-6.8 ps total) at
+  SS and hold +7.5 ps at FF, with 972 hold buffers. It was not run through
+  global routing, whose legalization ends in ``check_placement``.
 * The scan flush and the equivalence check on the final netlist, since the
   scan outputs now leave through a buffer.
 * No max slew violation after global routing. The 28 of this placement
