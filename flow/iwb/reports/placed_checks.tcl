@@ -5,7 +5,7 @@
 # Inputs from the environment: FLOORPLAN_ODB, PLACED_ODB, PLACED_STAGE
 # (global or detailed), SETTINGS (the flow's settings, one "NAME: value" a
 # line), FLOW_FILES, PLATFORM_DIR, UTILIZATION_TARGET_PCT,
-# UTILIZATION_TOLERANCE_PCT, TOP_SIGNAL_LAYER, RUN, OUT.
+# UTILIZATION_TOLERANCE_PCT, TOP_SIGNAL_LAYER, PORT_BUFFER_LIMIT_UM, RUN, OUT.
 
 read_db $::env(FLOORPLAN_ODB)
 set floorplan [ord::get_db_block]
@@ -368,6 +368,78 @@ dict for {edge count} $edge_count {
 record "pin edges" $failures [string trimright $figure ,]
 
 # ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# Each signal port's net joins its pin to one buffer, whose pin lies within
+# the limit of the port's pin, and the net is kept from the resizer. Constant
+# outputs (a tie cell), inputs without a load and clock inputs are counted.
+set limit $::env(PORT_BUFFER_LIMIT_UM)
+set failures {}
+set buffered 0
+set tied 0
+set unloaded 0
+set clock_inputs 0
+set farthest 0.0
+set farthest_port ""
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$port getName]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    lappend failures "$name has no net"
+    continue
+  }
+  if {[$port getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK"} {
+    incr clock_inputs
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$port getIoType] eq "INPUT" && [llength $iterms] == 0} {
+    incr unloaded
+    continue
+  }
+  if {[llength $iterms] != 1} {
+    lappend failures "$name: [llength $iterms] cells on its net [$net getName]"
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[$port getIoType] eq "OUTPUT" && [string match TIE* $master]} {
+    incr tied
+    continue
+  }
+  if {![string match BUF* $master]} {
+    lappend failures "$name: its net ends at [$inst getName] ($master), not a buffer"
+    continue
+  }
+  incr buffered
+  set pin [$port getBBox]
+  set cell_pin [$iterm getBBox]
+  set reach [um [expr {abs(([$pin xMin] + [$pin xMax]) - ([$cell_pin xMin] + [$cell_pin xMax])) / 2.0
+    + abs(([$pin yMin] + [$pin yMax]) - ([$cell_pin yMin] + [$cell_pin yMax])) / 2.0}]]
+  if {$reach > $farthest} {
+    set farthest $reach
+    set farthest_port $name
+  }
+  if {$reach > $limit} {
+    lappend failures [format "%s: buffer %s %.2f um from the pin" $name [$inst getName] $reach]
+  }
+  if {![$net isDoNotTouch]} {
+    lappend failures "$name: its net [$net getName] is open to the resizer"
+  }
+}
+if {$buffered == 0} {
+  lappend failures "no port buffer found"
+}
+record "port buffers" $failures [format "%d port buffers, the farthest %.2f um from its pin (%s), limit %.1f um;\
+  %d outputs tied, %d inputs without a load, %d clock inputs" $buffered $farthest $farthest_port $limit \
+  $tied $unloaded $clock_inputs]
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -401,7 +473,9 @@ if {[llength $scan_ports] != 2 * $chain_count} {
 }
 
 # Next elements of a chain on a net: scan inputs of scan flops and scan_out
-# ports, through buffers where the net has neither
+# ports, through buffers where the net has neither. A chain's last flop may
+# lie 350 um from its scan output's buffer, and repair buffers that wire
+# about every 60 um, so up to 12 buffers are followed.
 proc chain_targets {net depth} {
   set targets {}
   foreach iterm [$net getITerms] {
@@ -453,7 +527,7 @@ dict for {domain chains} $domain_chains {
     set chain_flops {}
     set complete 0
     while {1} {
-      set targets [chain_targets $net 4]
+      set targets [chain_targets $net 12]
       if {[llength $targets] == 0} {
         lappend failures "chain $chain: cut after [llength $chain_flops] flops, net [$net getName] reaches no scan input"
         break
