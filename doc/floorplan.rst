@@ -273,6 +273,56 @@ the longest route from them to a register is about equal to the east and to
 the west. The IOMMU pins face the south band, where the link registers start
 the way east to the stream table and the invalidation unit.
 
+Port buffers
+------------
+
+Every signal port is joined to one buffer that sits at its pin, so that the
+port net inside the block is about a micrometre long. OpenROAD-flow-scripts
+inserts the buffers (``buffer_ports``) before global placement, and the scan
+stitch adds those of the scan ports. Timing-driven global placement puts
+each buffer near the logic that it serves, up to 204 um from its pin at
+detailed placement of the flow of cef90bf. A long port net makes the
+block's Liberty models early at an output, since their load table has no
+wire resistance, and loads the top's driver at an input
+(runs/views_ports_7955ac5.rst).
+
+``flow/iwb/place/port_buffers.tcl`` runs after global placement and the
+scan stitch. It finds each port's buffer by query: the one load of an input,
+or the driver of an output that drives the port alone. A tie cell drives
+each constant output, and inputs that the design does not read have no
+load; neither has a buffer. Clock inputs start their trees. The script
+stops at any other port whose net is not one buffer. Every port buffer
+becomes ``BUFx2_ASAP7_75t_L``, the cell that ``buffer_ports`` inserts, since
+the larger buffers that placement's repair left on some port nets crowd
+the rows beside the pins. Each buffer then takes the free site nearest the
+point of the core next to its pin, on the core polygon's edge, so that the
+pins on the notch's edges are served from the rows beside the notch. Taps
+and the buffers placed before it are the only cells counted as taken.
+Legalization moved the buffers by up to 2.0 um in the placement run of
+0ccd704. The clock tree and global routing stages legalize again after
+their hold repair, and on the run of 7955ac5 they moved the input buffers
+of the notch's west edge by up to 13.6 um, where the hold cells behind
+those inputs fill the rows. The flow does not yet keep the buffers on their
+sites after placement (signoff/pending, port_buffers).
+
+The port net is kept from the resizer (``dont_touch`` on the net), so that
+no repair removes the buffer or adds a cell between it and the pin. The
+resizer buffers the long net inside the block instead. The buffer itself
+is not kept from the resizer, because ``repair_design`` stops with RSZ-3006
+when it must insert a buffer in front of a cell that is.
+
+The flow checks hold each buffer within 5 um of its pin, measured from the
+pin's centre to the buffer's pin. Five micrometres of M2 to M5 wire have
+about 0.2 kilohm and 0.8 fF, so the wire that the model's lumped table
+leaves out delays an output into the top's 5 fF by about 1 ps, against the
+5 ps limit of the model check.
+
+The topmost translation pins (``iommu_trsp_*``, y 49.9 to 51.1 um) lie
+beside the keep-out of the data macro ``u_bank0_0``, where the west edge has
+no row. Their buffers sit in the rows below, up to 4.4 um from the pins at
+detailed placement of 7955ac5, the farthest of all port buffers. On that
+run the farthest output buffer is 2.8 um from its pin.
+
 
 ==========
 Clock tree
@@ -308,9 +358,10 @@ middle of the block's width. The tree builder of the flow builds an H-tree
 over the free registers, clustered by the builder (10 sinks within 50 um
 per leaf buffer on the routed runs), a second H-tree over the clock gates,
 and a local tree below each gate, all of ``BUFx12`` buffers in LVT. The
-gates are placed by the timing-driven placer next to their registers, and
-each becomes the LVT gate of twice the RTL's drive before the tree is
-built, so that its delay into its local tree varies little with the
+gates are placed by the timing-driven placer and then moved to the centre
+of their gated pins (gate_place.tcl), where the tree builder would move
+them, so that placement times their enable wires. Each becomes the LVT gate
+of twice the RTL's drive before the tree is built, so that its delay into its local tree varies little with the
 tree's size. The SRAMs hang on a branch of their own (pre_cts.tcl and
 post_cts.tcl), delayed to the registers' mean arrival. Clock nets route on
 M4 to M7; the builder puts its double-spacing rule on the upper levels.
@@ -436,6 +487,9 @@ Keep-outs       No row, fixed cell or other macro within   Section `Placement ru
                 blockage over the notch
 Pin edges       Every signal port on the edge and layer    Section `Pins`_
                 of its interface
+Port buffers    Each signal port's net ends at one         Section `Port buffers`_
+                buffer, within 5 um of the pin, and is
+                kept from the resizer
 Scan chains     16 chains from ``scan_in[n]`` to           ``scan_stitch.tcl``,
                 ``scan_out[n]``, 15 on ``core_clk`` and    specification, scan mode
                 one on ``cfg_clk``, each domain's flops
@@ -493,10 +547,18 @@ Routing layers  5 settings and 10 lines of 38 files at   same
 Macro facing    20 of 20, least clearance 7.000 um       same
 ==============  =======================================  ========================
 
+The port buffer check came later. On the placement run of 7955ac5 it
+passes at commit 7cb39eb with 1,584 buffers, the farthest 3.78 um from its
+pin on the globally placed database and 4.38 um on the detailed placed one
+(runs/views_ports/flow_checks_7cb39eb.txt and
+flow_checks_7cb39eb_detailed.txt).
+
 ``make flow-checks-negative`` makes bad inputs in the build folder and
 passes only when each check fails on its own: a target of 40%, a tap cell
 0.5 um below a data macro, ``ing_valid`` moved to the south edge, chain 4
-cut before position 300, ``MAX_ROUTING_LAYER=M8``, and the east macro of
+cut before position 300, the buffer of ``s_axil_rdata[0]`` moved 30 um from
+its pin (added at commit 7cb39eb, runs/views_ports/),
+``MAX_ROUTING_LAYER=M8``, and the east macro of
 data column 0 mirrored. Each failed as it must
 (runs/flow_checks_863340d_negative.txt, same commit).
 
