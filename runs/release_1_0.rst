@@ -145,8 +145,20 @@ register paths (runs/measure/hold_cells.txt).
 5. Release run
 ==============
 
-``signoff run signoff/iwb.toml --release`` on the same build is recorded
-in runs/signoff/9bf5f48_release_summary.txt.
+``signoff run signoff/iwb.toml --release -j 10`` on the same build, at
+commit 9bf5f48, took 1,324 s and gave SIGNOFF PASS: 28 checks passed, the
+record among them (18 of 18 figures against runs/signoff.csv), and lock,
+frozen, antenna, rebuilt, levels and faults were not applicable. The
+summary is runs/signoff/9bf5f48_release_summary.txt.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iwb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars of the sign-off command are met. The project's own
+targets that stay open (RC capacitance share, stage margins, views check)
+are rows of signoff/pending that the command does not judge.
 
 6. Not run or not checked
 =========================
