@@ -163,7 +163,11 @@ are rows of signoff/pending that the command does not judge.
 6. Not run or not checked
 =========================
 
-* ``make views`` and ``make views-check`` were not run on this database.
-  The view figures stay those of 863340d (runs/views_863340d.rst).
+* ``make views views-check`` ran on the release database after the
+  record above (611 s). The views were written, and the check failed on
+  28 of 296 arcs, up to 15.2 ps early, at clock-to-output of outputs with
+  long port nets such as scan_out[15] and iommu_treq_valid
+  (runs/views/model_check.txt). The row views_check stays in
+  signoff/pending; the port buffers at their pins came after the release.
 * The DRC deck ran on 159 of the die's 792 windows, as sign-off draws them.
 * SRAM timing and power rest on typical-only views and are estimates.
