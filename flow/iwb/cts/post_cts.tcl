@@ -440,7 +440,21 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_CELLS)
 
+# Port buffers that repair resized are legalized with the rest
+set resized_port_buffers {}
+dict for {name master} $::port_buffer_masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    lappend resized_port_buffers $inst
+  }
+}
+utl::info FLW 318 "[llength $resized_port_buffers] port buffers resized by repair, legalized again"
+
 detailed_placement
+foreach inst $resized_port_buffers {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 estimate_parasitics -placement
 

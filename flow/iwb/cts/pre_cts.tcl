@@ -42,3 +42,25 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 301 "[llength $::sram_clock_pins] SRAM clock pins taken off their clock nets"
+
+# Port buffers
+# Hold repair after the tree fills the rows behind the input buffers, and
+# legalization then pushed them up to 13.6 um from their pins. They are
+# fixed where port_buffers.tcl put them, so that detailed placement moves
+# their neighbours instead. post_cts.tcl frees a buffer that repair widened
+# for its legalization and fixes it again afterwards.
+set ::port_buffer_masters [dict create]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      dict set ::port_buffer_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+utl::info FLW 302 "[dict size $::port_buffer_masters] port buffers fixed at their pins"
