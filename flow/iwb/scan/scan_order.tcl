@@ -149,7 +149,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   # corner each um of link slows an SDFHx1 output by about 0.9 ps (90 um
   # made trsp_tag_q[0] 83 ps slower). A link longer than 20 um therefore
   # gets a buffer beside its flop, which drives the scan wire alone.
-  set loads [concat [lmap inst [lrange $order 1 end] { $inst findITerm SI }] [list $scan_out]]
+  set loads [concat [lmap inst [lrange $order 1 end] { $inst findITerm SI }] [list $buffer_input]]
   foreach inst $order load $loads {
     set output [$inst findITerm QN]
     lassign [inst_centre $inst $dbu] x y
