@@ -143,7 +143,9 @@ if {$in_flow} {
 # The latency was fitted on a balanced tree at the slow corner: 47 ps plus
 # 4.9 ps times the square root of the gate's register count (16 registers:
 # 67 ps, 577 registers: 165 ps).
-if {$in_flow} {
+# The stage margin measurement (flow/iwb/reports/endpoint_slack.tcl) sets
+# ::stage_slack and reads this file as sign-off does, apart from this model.
+if {$in_flow || [info exists ::stage_slack]} {
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set clock_pin [get_pins [get_full_name $gate]/CLK]
     set gated_pin [get_pins [get_full_name $gate]/GCLK]

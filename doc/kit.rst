@@ -348,10 +348,18 @@ than its stage's margin at the next stage. ``make measure-margins`` runs
 flow/iwb/reports/endpoint_slack.tcl on three databases of a run and
 flow/iwb/reports/stage_margins.tcl on their results.
 
-* endpoint_slack.tcl reads the SDC with a stage margin of 0 and writes the
-  setup slack of every constrained endpoint at the slow corner. It uses
-  placement estimates from the RC table on the placed and the clock tree
-  databases, and the flow's SPEF on the final database.
+* endpoint_slack.tcl reads the functional mode's SDC as sign-off reads it
+  and writes the setup slack of every constrained endpoint at the slow
+  corner. It uses placement estimates from the RC table on the placed and
+  the clock tree databases, and the flow's SPEF on the final database.
+  Before the tree is built it keeps the flow's model of the clock gates'
+  early arrival, since that is a prediction of the tree. The flow's other
+  additions stay out: the stage margin, the 40 ps of setup uncertainty that
+  the flow adds until the tree is built, and the timing of scan_en and
+  test_mode as data, which sign-off holds at 0 in the functional mode.
+  The figures of release 1.0 and of the runs before it read the flow's own
+  constraints with a stage margin of 0, which took the 40 ps off every loss
+  after placement and counted the scan enables among the worst endpoints.
 * stage_margins.tcl takes the 1,000 worst endpoints at placement and at the
   clock tree stage, and finds each of them at the next stage. An endpoint
   loses the difference of its two slacks, and the check fails when any

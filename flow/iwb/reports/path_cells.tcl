@@ -15,8 +15,13 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB)
 
-# The flow's constraints with a stage margin of none
-set ::env(STAGE_SETUP_MARGIN) 0
+# Sign-off's constraints of the functional mode, with the clock gate model
+# of the flow until the tree is built. The flow's other additions (the
+# stage margin, the 40 ps tree estimate before the tree, and scan_en and
+# test_mode timed as data) stay out, so that a stage's slack is compared
+# with the next stage's under the same constraints.
+unset -nocomplain ::env(STAGE_SETUP_MARGIN)
+set ::stage_slack 1
 if {$::env(STAGE) ne "place"} {
   set ::clock_tree_built 1
 }

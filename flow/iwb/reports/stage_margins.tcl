@@ -26,7 +26,7 @@ set endpoints $::env(ENDPOINTS)
 set report [open $::env(OUT) w]
 puts $report "Stage margins: setup slack lost from one stage to the next"
 puts $report [format "%-22s %s" run $::env(RUN)]
-puts $report [format "%-22s %s" "slack" "slow corner, without the stage margin"]
+puts $report [format "%-22s %s" "slack" "slow corner, functional mode as signed off, no stage margin"]
 puts $report ""
 
 set failures 0
