@@ -76,6 +76,14 @@ if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_mar
   exit
 }
 
+# Parasitics after the swaps
+# The swaps went through the database, and the resizer then refuses the
+# parasitics that it was given before them (EST-0104 in repair_design).
+# The estimates and the SPEF are loaded again, which the swaps keep valid
+# since they changed no wire.
+estimate_parasitics -placement
+read_extracted
+
 # Cells and net pins before the repair
 set block [ord::get_db_block]
 remove_fillers
