@@ -197,8 +197,15 @@ route: global_route
 # reads, and extraction of the result. Each extraction has a session of its
 # own (see flow/iwb/eco/extract.tcl). The margins cover the difference
 # between the flow's timing and sign-off's.
+# ECO_REPAIR=vt stops the stage after its threshold-voltage swaps; the
+# default, buffers, goes on to buffer repair and an incremental route. The
+# choice is kept in a file among the stage's inputs, so that changing it
+# reruns the stage.
+ECO_REPAIR   ?= buffers
+ECO_SETTING   = $(WORK_HOME)/eco_repair.txt
+$(shell mkdir -p $(WORK_HOME) && [ "$$(cat $(ECO_SETTING) 2>/dev/null)" = "$(ECO_REPAIR)" ] || echo $(ECO_REPAIR) > $(ECO_SETTING))
 ECO_DIR       = $(PROJECT_ROOT)/flow/iwb/eco
-ECO_INPUTS    = $(STAMPS)/route $(wildcard flow/iwb/eco/*)
+ECO_INPUTS    = $(STAMPS)/route $(wildcard flow/iwb/eco/*) $(ECO_SETTING)
 ECO_EXTRACT   = $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) ECO_SDC=5_route.sdc \
   RUN_SCRIPT=$(ECO_DIR)/extract.tcl run
 ROUTE_THREADS ?= $(FLOW_THREADS)
@@ -208,7 +215,7 @@ eco: route
 	  $(ECO_EXTRACT) ECO_ODB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_LABEL=before \
 	    ECO_REPORT=5_4_eco_before RUN_LOG_NAME_STEM=5_4_eco_before && \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(ROUTE_THREADS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-	    RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	    ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  $(ECO_EXTRACT) ECO_ODB=5_route.odb ECO_SPEF=5_4_eco_after.spef ECO_LABEL=after \
 	    ECO_REPORT=5_4_eco_after RUN_LOG_NAME_STEM=5_4_eco_after)
 

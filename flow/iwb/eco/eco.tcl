@@ -76,6 +76,22 @@ if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_mar
   exit
 }
 
+# Swaps only
+# With ECO_REPAIR=vt the stage ends here and passes the swapped database on
+# with the misses that the swaps leave, for sign-off to judge. The buffer
+# repair below needs an incremental detailed route, which has stopped at
+# DRT-1231 or ended with violations on unchanged nets (runs/route_0ad1a33.rst).
+if {$::env(ECO_REPAIR) eq "vt"} {
+  utl::warn FLW 354 [format "ECO_REPAIR=vt: the swapped database passes on with setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $setup_vt $hold_vt $slew_vt $capacitance_vt]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+if {$::env(ECO_REPAIR) ne "buffers"} {
+  utl::error FLW 355 "ECO_REPAIR is $::env(ECO_REPAIR), neither buffers nor vt"
+}
+
 # Parasitics after the swaps
 # The swaps went through the database, and the resizer then refuses the
 # parasitics that it was given before them (EST-0104 in repair_design).
