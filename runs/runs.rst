@@ -11,6 +11,10 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+0ad1a33    routed       +1.7       0         -1.8 FF   --        0     8,580       route_0ad1a33.rst
+0ad1a33    global rt.   +37.4      0         +5.8 FF   0         --    --          route_0ad1a33.rst
+0ad1a33    clock tree   +4.9       0         +9.3 FF   --        --    --          route_0ad1a33.rst
+0ad1a33    placement    -79.4      -3,578    --        --        --    8,195       route_0ad1a33.rst
 9bf5f48    routed       +0.7       0         +4.2 FF   --        0     8,574       release_1_0.rst
 9bf5f48    global rt.   +6.8       0         +7.7      0         --    --          release_1_0.rst
 d9b9094    global rt.   +15.4      0         +5.7      0         --    --          stage_margins_d9b9094.rst
@@ -72,3 +76,10 @@ routing 333. The global-route database holds 5,795 cells named ``hold*``,
 and 4,638 of them sit on paths that end at a scan input (SI): the short
 links between neighbouring flops of a chain now need hold delay where the
 name-order chains had wire. The routed run of e89d642 had 1,400.
+
+The rows of 0ad1a33 come from the flow's own reports: the placement row
+after detailed placement with the 60 ps margin and the 40 ps tree estimate
+(its area is the design area less the macros), the clock tree row with the
+30 ps margin (FLW-0320), the global-route row with the route margin of 0
+(FLW-0321), and the routed row from sign-off on OpenRCX parasitics, after
+the ECO stage's Vt swaps (ECO_REPAIR=vt); its hold is sign-off's at FF.
