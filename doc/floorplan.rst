@@ -302,8 +302,11 @@ Legalization moved the buffers by up to 2.0 um in the placement run of
 0ccd704. The clock tree and global routing stages legalize again after
 their hold repair, and on the run of 7955ac5 they moved the input buffers
 of the notch's west edge by up to 13.6 um, where the hold cells behind
-those inputs fill the rows. The flow does not yet keep the buffers on their
-sites after placement (signoff/pending, port_buffers).
+those inputs fill the rows. The clock tree stage therefore fixes every
+port buffer (placement status FIRM) before the tree is built, so that
+legalization moves the neighbours instead; a buffer that the tree stage's
+repair resizes is legalized once more and fixed again. On the run of
+0ad1a33 the farthest buffer was 4.46 um from its pin at the global route.
 
 The port net is kept from the resizer (``dont_touch`` on the net), so that
 no repair removes the buffer or adds a cell between it and the pin. The
