@@ -218,8 +218,10 @@ set edited_nets $changed_nets
 # Neighbours of each changed cell
 # A cell placed or resized beside a routed pin can take that pin's access
 # points, and the detailed router then stops (DRT-1231) on a net that was
-# not changed. The nets of every cell within 1 um of a changed cell are
-# routed again too.
+# not changed. The signal nets of every cell within 1 um of a changed cell
+# are routed again too. Clock nets keep their wires: the tree is not
+# changed by the ECO, and a clock net routed again would lose the tree's
+# routing.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {1 * $dbu}]
 set buckets [dict create]
@@ -256,7 +258,8 @@ foreach inst $changed_cells {
         }
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+              && ![dict exists $changed_nets [$net getName]]} {
             dict set changed_nets [$net getName] $net
             incr neighbour_nets
           }
@@ -324,9 +327,27 @@ if {[llength $unguided] > 0} {
 }
 utl::info FLW 343 "[dict size $edited_nets] changed nets got new guides"
 
+# Non-default rules of kept wires
+# The tree's root nets carry the tree builder's non-default rule (double
+# spacing). Their wires were routed under it, but a detailed route of the
+# loaded database checks the rule against every pin-access shape of those
+# nets too, and reports hundreds of spacing violations to the power rails
+# on M1 and M2 that it cannot repair: 776 on the run of 0ad1a33, 758 of
+# them on clock nets (runs/route_0ad1a33.rst). A net whose wires stay has
+# its rule taken off for the route and put back after it.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend ruled_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 344 "[llength $ruled_nets] nets with kept wires routed without their non-default rule"
+
 # Detailed routing
 # A pin that still loses its access points stops the router; that pin's
-# cell has its nets routed again, and the router starts once more.
+# cell has its signal nets routed again, and the router starts once more.
 # The router's messages go to a file of each attempt and then to the log,
 # since the error that stops it carries only its code.
 for {set attempt 1} {1} {incr attempt} {
@@ -350,11 +371,15 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach iterm [[$pin_iterm getInst] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   utl::warn FLW 341 "detailed routing attempt $attempt stopped at $pin_name; its cell's nets are routed again"
+}
+foreach entry $ruled_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 set violations [detailed_route_num_drvs]
 utl::info FLW 335 "detailed routing: $violations violations"
