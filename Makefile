@@ -291,6 +291,23 @@ measure-vt: $(MEASURE_DEPENDS)
 	  ODB=$(RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) RUN="$(MEASURE_RUN)" \
 	  OUT=$(MEASURE)/vt_share.txt $(OPENROAD) flow/iwb/reports/vt_share.tcl)
 
+# Clock-net wire capacitance at the global route against extraction, by
+# non-default rule; CLOCK_WIRES_RECORD, when given, receives a copy
+CLOCK_WIRES        = $(WORK_HOME)/reports/clock_wires
+CLOCK_WIRES_RECORD ?=
+.PHONY: clock-wires
+
+clock-wires: $(MEASURE_DEPENDS)
+	@mkdir -p $(CLOCK_WIRES)
+	@rm -f $(CLOCK_WIRES)/clock_wires.txt
+	STAGE=grt ODB=$(RESULTS)/5_1_grt.odb LIB_FILES="$(SLOW_LIBS)" LAYER_RC=$(KIT_BUILD)/layer_rc.tcl \
+	  OUT=$(CLOCK_WIRES)/grt.txt $(OPENROAD) flow/iwb/reports/clock_wires.tcl > $(CLOCK_WIRES)/grt.log 2>&1
+	STAGE=route ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef LIB_FILES="$(SLOW_LIBS)" \
+	  OUT=$(CLOCK_WIRES)/route.txt $(OPENROAD) flow/iwb/reports/clock_wires.tcl > $(CLOCK_WIRES)/route.log 2>&1
+	python3 flow/iwb/reports/clock_wires_compare.py $(CLOCK_WIRES)/grt.txt $(CLOCK_WIRES)/route.txt \
+	  "$(MEASURE_RUN)" $(CLOCK_WIRES)/clock_wires.txt
+	@if [ -n "$(CLOCK_WIRES_RECORD)" ]; then cp $(CLOCK_WIRES)/clock_wires.txt $(CLOCK_WIRES_RECORD); fi
+
 # Hold cells by cause, on the global-route database, where hold repair ends
 measure-hold: $(MEASURE_DEPENDS)
 	$(call measure,hold_cells, \

@@ -137,7 +137,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+# Slew and capacitance are repaired to 90% of their limits. The incremental
+# route changes the neighbours of unchanged nets: on the run of 0ad1a33 it
+# took u_inval/kill_domain[4]/D, a 180 um net, from 317.5 to 330.8 ps.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $hold_margin -verbose
