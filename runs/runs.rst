@@ -11,6 +11,8 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+b8312b6    routed       +24.2      0         +5.0 FF   --        0     8,584       route_b8312b6.rst
+b8312b6    global rt.   +37.4      0         +5.8 FF   0         --    --          route_b8312b6.rst
 0ad1a33    routed       +1.7       0         -1.8 FF   --        0     8,580       route_0ad1a33.rst
 0ad1a33    global rt.   +37.4      0         +5.8 FF   0         --    --          route_0ad1a33.rst
 0ad1a33    clock tree   +4.9       0         +9.3 FF   --        --    --          route_0ad1a33.rst
@@ -83,3 +85,9 @@ after detailed placement with the 60 ps margin and the 40 ps tree estimate
 30 ps margin (FLW-0320), the global-route row with the route margin of 0
 (FLW-0321), and the routed row from sign-off on OpenRCX parasitics, after
 the ECO stage's Vt swaps (ECO_REPAIR=vt); its hold is sign-off's at FF.
+
+The rows of b8312b6 come from one ``make signoff`` in a clean clone. Its
+stages up to the detailed route are those of 0ad1a33, and its detailed
+route is byte for byte the same database; the clock tree and placement
+rows are therefore those of 0ad1a33. The routed row is sign-off's, after
+the ECO stage's Vt swaps and its routed buffer repair.
