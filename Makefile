@@ -517,6 +517,20 @@ measure-rc-sessions: $(MEASURE_DEPENDS)
 	@PARASITICS=estimated ODB=$(RESULTS)/5_1_grt.odb LAYER_RC=$(KIT_BUILD)/layer_rc.tcl DIR=$(MEASURE)/rc \
 	  $(RC_SESSION) > $(MEASURE)/rc/estimated.log 2>&1
 
+# The placement estimate, Steiner trees with the kit's set_wire_rc, against
+# the same extraction: the data for the kit's placement factor. A report,
+# not a check.
+RC_PLACEMENT = $(MEASURE)/rc_placement
+.PHONY: rc-placement
+
+rc-placement: measure-rc-sessions
+	@rm -rf $(RC_PLACEMENT) && mkdir -p $(RC_PLACEMENT) runs/measure
+	cp $(MEASURE)/rc/paths_extracted.txt $(MEASURE)/rc/nets_extracted.txt $(RC_PLACEMENT)/
+	PARASITICS=placement ODB=$(RESULTS)/6_final.odb LAYER_RC=$(KIT_BUILD)/layer_rc.tcl DIR=$(RC_PLACEMENT) \
+	  $(RC_SESSION) > $(RC_PLACEMENT)/placement.log 2>&1 || { tail -n 3 $(RC_PLACEMENT)/placement.log; exit 1; }
+	python3 flow/kit/asap7/rc_placement.py $(RC_PLACEMENT) $(RC_PLACEMENT)/rc_placement.txt "$(MEASURE_RUN)"
+	cp $(RC_PLACEMENT)/rc_placement.txt runs/measure/
+
 measure-rc: measure-rc-sessions
 	$(call measure,rc_correlation, \
 	  $(RC_LIMITS) python3 flow/kit/asap7/rc_correlation.py $(MEASURE)/rc $(KIT_BUILD)/layer_rc.tcl \

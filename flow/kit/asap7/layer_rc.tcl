@@ -139,7 +139,24 @@ foreach line [split [read $platform_channel] "\n"] {
 close $platform_channel
 
 # Estimates before routing: signals on M3 and M4
-puts $channel "set_wire_rc -signal -layers {M3 M4}"
+# The placement estimate takes each net's Steiner tree, which is shorter than
+# its route, and no vias. On the routed block of b8312b6 the extracted wire
+# capacitance of nets over 50 um was 1.18 times this estimate on the median,
+# and the wire delay on the 1,000 worst paths 1.40 times (make rc-placement),
+# so that the clock tree stage saw up to 57 ps less path delay than the
+# routed block. Both values are scaled by 1.18, a detour factor, which gives
+# 1.39 on delay.
+set placement_factor 1.18
+set wire_resistance 0.0
+set wire_capacitance 0.0
+foreach {layer resistance capacitance} $table {
+  if {$layer in {M3 M4}} {
+    set wire_resistance [expr {$wire_resistance + $resistance / 2.0}]
+    set wire_capacitance [expr {$wire_capacitance + $capacitance / 2.0}]
+  }
+}
+puts $channel [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" \
+  [expr {$wire_resistance * $placement_factor}] [expr {$wire_capacitance * $placement_factor}]]
 
 # Clock wires have their own values. The tree is routed on M4 to M7, with
 # double spacing on its upper levels, so a layer of the table overstates

@@ -5,7 +5,8 @@
 # Inputs from the environment: PARASITICS (extracted or estimated), ODB,
 # SDC, LIB_FILES (slow corner), DIR, and
 #   extracted: SPEF, PATHS, MIN_LENGTH_UM;
-#   estimated: LAYER_RC, and DIR's paths and nets of the extracted session.
+#   estimated (global routes) or placement (Steiner trees): LAYER_RC, and
+#   DIR's paths and nets of the extracted session.
 # The extracted session chooses the paths and nets from the routed design;
 # the estimated session measures the same pins and nets by name.
 
@@ -21,12 +22,17 @@ source $::env(SDC)
 
 if {$mode eq "extracted"} {
   read_spef $::env(SPEF)
-} else {
+} elseif {$mode eq "placement"} {
+  source $::env(LAYER_RC)
+  estimate_parasitics -placement
+} elseif {$mode eq "estimated"} {
   source $::env(LAYER_RC)
   if {![grt::have_routes]} {
     error "$::env(ODB): no global routes"
   }
   estimate_parasitics -global_routing
+} else {
+  error "PARASITICS is $mode, neither extracted, estimated nor placement"
 }
 sta::find_timing
 
@@ -209,5 +215,7 @@ if {$mode eq "extracted"} {
   puts $output "# end"
   close $output
 
-  write_lengths $dir/lengths_estimated.csv $found 0
+  if {$mode eq "estimated"} {
+    write_lengths $dir/lengths_estimated.csv $found 0
+  }
 }
