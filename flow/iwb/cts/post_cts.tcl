@@ -435,10 +435,14 @@ estimate_parasitics -placement
 
 repair_timing_helper -setup
 
-# The delay cells are freed for hold repair alone
+# The delay cells are freed for hold repair alone, which takes the kit's
+# hold estimate of the wires
+set_wire_rc {*}$::kit_hold_wire_rc
+estimate_parasitics -placement
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_CELLS)
+set_wire_rc {*}$::kit_setup_wire_rc
 
 # Port buffers that repair resized are legalized with the rest
 set resized_port_buffers {}

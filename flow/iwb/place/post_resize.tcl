@@ -23,7 +23,12 @@ set register_clocks [all_registers -clock_pins]
 set_false_path -hold -from $register_clocks -to $flops
 utl::info FLW 330 "hold repair at placement: paths between [llength $flops] registers left to the tree"
 
+# Hold is repaired on the kit's hold estimate, the Steiner length without
+# the detour factor of setup
+set_wire_rc {*}$::kit_hold_wire_rc
 estimate_parasitics -placement
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(PLACE_HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(HOLD_CELLS)
+set_wire_rc {*}$::kit_setup_wire_rc
+estimate_parasitics -placement

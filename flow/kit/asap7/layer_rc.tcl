@@ -144,8 +144,11 @@ close $platform_channel
 # capacitance of nets over 50 um was 1.18 times this estimate on the median,
 # and the wire delay on the 1,000 worst paths 1.40 times (make rc-placement),
 # so that the clock tree stage saw up to 57 ps less path delay than the
-# routed block. Both values are scaled by 1.18, a detour factor, which gives
-# 1.39 on delay.
+# routed block. For setup both values are scaled by 1.18, a detour factor,
+# which gives 1.39 on delay. Hold repair before routing keeps the Steiner
+# length itself, the shortest that a route can take: with the factor, the
+# placement and tree stages left 808 hold misses to the global route of a
+# trial run, against 406 without it.
 set placement_factor 1.18
 set wire_resistance 0.0
 set wire_capacitance 0.0
@@ -155,8 +158,12 @@ foreach {layer resistance capacitance} $table {
     set wire_capacitance [expr {$wire_capacitance + $capacitance / 2.0}]
   }
 }
-puts $channel [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" \
+set setup_values [format "-signal -resistance %.5e -capacitance %.5e" \
   [expr {$wire_resistance * $placement_factor}] [expr {$wire_capacitance * $placement_factor}]]
+set hold_values [format "-signal -resistance %.5e -capacitance %.5e" $wire_resistance $wire_capacitance]
+puts $channel "set_wire_rc $setup_values"
+puts $channel "set ::kit_setup_wire_rc {$setup_values}"
+puts $channel "set ::kit_hold_wire_rc {$hold_values}"
 
 # Clock wires have their own values. The tree is routed on M4 to M7, with
 # double spacing on its upper levels, so a layer of the table overstates
