@@ -193,7 +193,9 @@ table as ``LAYER_PARASITICS_FILE`` in every stage that estimates parasitics.
 * Each layer's resistance and capacitance are scaled by that layer's
   correlation factors.
 * Via resistance is the platform's value times one factor for all cuts.
-* Estimates before global routing take signal wires on M3 and M4.
+* Estimates before global routing take signal wires on M3 and M4, the mean
+  of their table values. Setup timing and repair scale both values by a
+  detour factor of 1.18; hold repair keeps them unscaled (section 5.5).
 * Clock wires have values of their own, 0.012 (resistance) and 0.14
   (capacitance) per um in the table's units. They were fitted to the
   extracted register clock arrivals of the routed run of 863340d (9,866
@@ -307,6 +309,58 @@ The fit on the same run gives the resistance factors that the table would
 now need without a via term. They lie between 0.84 and 1.13, because the
 doubled vias already carry part of the correction. The table has not been
 fitted again, and its wire-delay ratio meets the limit.
+
+Placement estimate
+------------------
+
+Before global routing the flow estimates each net on its Steiner tree with
+one resistance and one capacitance per um. A route is longer than the
+Steiner tree and has vias, so the estimate falls short of extraction.
+``make rc-placement`` times the same nets and arcs as the RC correlation on
+the routed database, once extracted and once with the placement estimate,
+and writes the ratios below (runs/stage_margins/b8312b6_rc_placement.txt,
+on the signed-off run of b8312b6, before the factor).
+
+======================================  ===========================
+Item                                    Extracted over estimated
+======================================  ===========================
+Median wire capacitance, 4,466 nets     1.184
+over 50 um
+Median wire delay, 1,327 arcs of the    1.403
+1,000 worst paths at 1 ps or more
+Total wire delay of the 3,738 arcs      1.339 (8,459 against
+                                        6,317 ps)
+======================================  ===========================
+
+The factor 1.18 is the capacitance median. The table writes the scaled
+values as the flow's ``set_wire_rc -signal``, which setup timing and every
+repair before global routing use, and both sets as ``::kit_setup_wire_rc``
+and ``::kit_hold_wire_rc``. A route is never shorter than its Steiner tree,
+so the unscaled values are the fast bound that hold repair takes: the
+block's hold repair at placement and after the tree switches to them and
+back. A trial run with the scaled values for hold too left 808 hold misses
+(1,755 ps in all) to the global route's repair, which inserted 1,043 hold
+buffers, against 406 misses without the factor.
+
+The run of 330d073, the first with the factor, gave the figures below on
+its own routed block (runs/measure/rc_placement.txt).
+
+======================================  ==============  ==============
+Extracted over estimated                b8312b6         330d073
+======================================  ==============  ==============
+Median wire capacitance, nets over      1.184           1.004
+50 um
+Median wire delay, arcs of 1 ps or      1.403           1.436
+more
+Total wire delay of the arcs            1.339           1.289
+======================================  ==============  ==============
+
+The capacitance now meets extraction on the median. The wire delay does
+not scale with the square of the factor, since the resistance of a wire
+mostly drives the pins' load, which the factor leaves alone, and the
+estimate has no vias. Cell delays follow the load, and the loss of setup
+slack from the tree to the routed block fell from 589 to 198 endpoints over
+the 30 ps margin (runs/route_330d073.rst).
 
 
 =============

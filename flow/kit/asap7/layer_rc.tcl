@@ -145,7 +145,9 @@ close $platform_channel
 # and the wire delay on the 1,000 worst paths 1.40 times (make rc-placement),
 # so that the clock tree stage saw up to 57 ps less path delay than the
 # routed block. For setup both values are scaled by 1.18, a detour factor,
-# which gives 1.39 on delay. Hold repair before routing keeps the Steiner
+# which brings the capacitance median to 1.00; wire delay stays short of
+# extraction, since much of it comes from pin loads and vias, which the
+# factor does not scale. Hold repair before routing keeps the Steiner
 # length itself, the shortest that a route can take: with the factor, the
 # placement and tree stages left 808 hold misses to the global route of a
 # trial run, against 406 without it.

@@ -72,8 +72,9 @@ def main():
         f"wire delay median      {delay_median:.3f} extracted over estimated",
         f"wire delay total       {total_extracted:.1f} ps extracted, {total_estimated:.1f} ps estimated",
         "",
-        "A factor f on both resistance and capacitance per um scales the",
-        "capacitance by f and the wire delay by f squared.",
+        "A factor f on both resistance and capacitance per um scales the wire",
+        "capacitance by f, and the wire delay by less than f squared, since",
+        "pin loads and vias take part of it.",
     ]
     text = "\n".join(lines) + "\n"
     with open(output, "w") as handle:
