@@ -1542,18 +1542,18 @@ No endpoint among the worst 1,000 may lose more than its stage's margin at
 the next stage. The project's script compares the worst 1,000 endpoints of
 each pair of stages (``make measure-margins``), and ``make measure-loss``
 splits the largest losses into clock, cell, wire and inserted-cell parts.
-In the signed-off run of b8312b6, read in the functional mode as sign-off
-reads it, the largest loss from placement to the clock tree was 122.4 ps
-(216 endpoints over 60 ps, SRAM write data and port paths of the egress)
-and from the clock tree to routing 113.8 ps (589 over 30 ps, SRAM write
-data behind hold buffers of the global route stage), so the target is not
-met (runs/measure/stage_margins.txt, runs/route_b8312b6.rst). The same run
-has 0.7% SLVT cells.
+In the signed-off run of 330d073, read in the functional mode as sign-off
+reads it, the largest loss from placement to the clock tree was 128.4 ps
+(7 endpoints over 60 ps, all SRAM write data behind hold cells of the tree
+stage) and from the clock tree to routing 98.9 ps (198 over 30 ps, paths
+behind hold buffers of the global route stage), so the target is not met
+(runs/measure/stage_margins.txt, runs/route_330d073.rst). The run of b8312b6
+had 216 and 589 endpoints over. Run 330d073 has 0.6% SLVT cells.
 
 The RC table is held to OpenRCX by the project's script
-(``make measure-rc``). In the signed-off run of b8312b6 the median wire
+(``make measure-rc``). In the signed-off run of 330d073 the median wire
 delay of the 1,000 worst setup paths estimated from global routing is
-0.993 of the extracted value, within the 8% limit, while 28.2% of the nets over
+0.966 of the extracted value, within the 8% limit, while 28.3% of the nets over
 50 um have their capacitance within 10%, against 90%
 (runs/measure/rc_correlation.txt). Three calibrations of the table on the
 routed run of 863340d reached at best 40.9% (runs/rc_attempt_c.rst).

@@ -11,6 +11,11 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+330d073    routed       +8.8       0         +5.1 FF   --        0     8,795       route_330d073.rst
+330d073    global rt.   +23.6      0         +7.3 FF   0         --    --          route_330d073.rst
+330d073    clock tree   -30.1      -89.7     +4.5 FF   --        --    --          route_330d073.rst
+330d073    placement    -84.7      -268      --        --        --    8,316       route_330d073.rst
+019e9a3    clock tree   -0.4       -0.9      +8.1 FF   --        --    --          route_330d073.rst
 b8312b6    routed       +24.2      0         +5.0 FF   --        0     8,584       route_b8312b6.rst
 b8312b6    global rt.   +37.4      0         +5.8 FF   0         --    --          route_b8312b6.rst
 0ad1a33    routed       +1.7       0         -1.8 FF   --        0     8,580       route_0ad1a33.rst
@@ -91,3 +96,13 @@ stages up to the detailed route are those of 0ad1a33, and its detailed
 route is byte for byte the same database; the clock tree and placement
 rows are therefore those of 0ad1a33. The routed row is sign-off's, after
 the ECO stage's Vt swaps and its routed buffer repair.
+
+The rows of 330d073 come from one ``make signoff`` in a clean clone whose
+synthesis, floorplan and global placement ran at 019e9a3 (their inputs are
+the same apart from two table lines that they do not read). The placement
+row is the flow's report after detailed placement with the 60 ps margin
+and the 40 ps tree estimate, its area the design area less the macros; the
+clock tree row has the 30 ps margin, the global-route row the route margin
+of 0, and the routed row is sign-off's. The clock tree row of 019e9a3 is
+that of the trial with the detour factor for hold as well, stopped in its
+global route's hold repair (808 misses).
