@@ -531,7 +531,11 @@ Tags and stale responses
 Each outstanding request holds one of 32 tags, the lowest free one. A tag is
 free again only when its response has returned, so a tag never names two
 outstanding requests. The link's tag table holds, for each tag, a busy bit, a
-stale bit and the record that sent the request.
+sent bit, a stale bit and the record that sent the request. The busy bit is
+set when the request is loaded into the port register; the sent bit is set
+one edge after the request's transfer on ``iommu_treq``, so in the cycle
+after a response's transfer it shows exactly the requests that transferred
+before that edge. Both are cleared when the response is delivered.
 
 A request becomes stale when its record is killed by an invalidation,
 replaced by a miss, or freed by a switch. The stream table reports those
@@ -551,7 +555,9 @@ is dropped and the tag is freed. A response delivered to a record in the
 cycle of its kill, replacement or release by a switch is overridden by that
 change. A response delivered in the cycle after, before its tag is marked,
 finds the record waiting to send a new request or no longer PENDING, and is
-ignored. A response on a tag that is not busy is ignored.
+ignored. A response on a tag whose sent bit is clear is ignored: its request
+was not sent, or is still on the port, or transferred at the response's own
+edge, or has had its response.
 
 Kill
 ----

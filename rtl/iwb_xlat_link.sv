@@ -49,9 +49,11 @@ module iwb_xlat_link
 
   // tag table
   logic [XTAGS-1:0]               busy_q;
+  logic [XTAGS-1:0]               sent_q;
   logic [XTAGS-1:0]               stale_q;
   logic [XTAGS-1:0][REC_W-1:0]    record_q;
   logic [XTAGS-1:0]               busy_d;
+  logic [XTAGS-1:0]               sent_d;
   logic [XTAGS-1:0]               stale_d;
 
   // response input register
@@ -109,6 +111,19 @@ module iwb_xlat_link
     iommu_treq_prefetch <= request_prefetch;
   end
 
+  // A transfer is marked in the tag table one edge after it happens. The tag
+  // register holds the transferred tag in that cycle: the next load is at the
+  // marking edge at the earliest.
+  logic                           treq_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      treq_taken_q <= 1'b0;
+    end else begin
+      treq_taken_q <= iommu_treq_valid && iommu_treq_ready;
+    end
+  end
+
   // ==========================================================================
   // Response port
   // ==========================================================================
@@ -140,10 +155,13 @@ module iwb_xlat_link
     trsp_fault_q <= iommu_trsp_fault;
   end
 
-  // delivery to the stream table
+  // Delivery to the stream table. A response counts only when the request of
+  // its tag transferred at an edge before the response's own transfer:
+  // sent_q, read in the cycle after the response's transfer, holds exactly
+  // the transfers before that edge. A sent tag is always busy.
   logic                           returned;
 
-  assign returned = trsp_valid_q && trsp_ready_q && busy_q[trsp_tag_q];
+  assign returned = trsp_valid_q && trsp_ready_q && sent_q[trsp_tag_q];
   assign response_valid = returned && !stale_q[trsp_tag_q];
   assign response_record = record_q[trsp_tag_q];
   assign response_pfn = trsp_pfn_q;
@@ -163,14 +181,19 @@ module iwb_xlat_link
 
   always_comb begin
     busy_d = busy_q;
+    sent_d = sent_q;
     stale_d = stale_q;
     for (int t = 0; t < XTAGS; t++) begin
       if (busy_q[t] && stale_wide[record_q[t]]) begin
         stale_d[t] = 1'b1;
       end
     end
+    if (treq_taken_q) begin
+      sent_d[iommu_treq_tag] = 1'b1;
+    end
     if (returned) begin
       busy_d[trsp_tag_q] = 1'b0;
+      sent_d[trsp_tag_q] = 1'b0;
       stale_d[trsp_tag_q] = 1'b0;
     end
     if (load) begin
@@ -182,9 +205,11 @@ module iwb_xlat_link
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q <= '0;
+      sent_q <= '0;
       stale_q <= '0;
     end else begin
       busy_q <= busy_d;
+      sent_q <= sent_d;
       stale_q <= stale_d;
     end
   end
