@@ -245,9 +245,11 @@ A request is outstanding from its transfer on ``iommu_treq`` until the
 transfer of its response. A tag is not used again while its request is
 outstanding. The block presents at most one request every two cycles, because
 ``iommu_treq_valid`` is low for at least one cycle after each transfer. Demand
-requests are presented ahead of waiting prefetches.
+requests are presented ahead of waiting prefetches, except at most one
+prefetch picked while a request was presented, which goes first.
 
-The IOMMU must answer every request exactly once, in any order. A response on
+The IOMMU must answer every request exactly once, in any order, and without
+waiting for the completion of an invalidation. A response on
 a tag that is not outstanding is ignored. ``iommu_trsp_ready`` is high from
 one cycle after the core logic leaves reset until the next core reset, so the
 block takes every response in the cycle it is presented. A response is used
@@ -273,8 +275,8 @@ Counting
 sent again after an invalidation or after a prefetch fault is not counted
 again. ``CNT_PREFETCHES`` counts prefetch requests handed to the link,
 including a prefetch sent again after an invalidation. When the block is idle
-it equals the number of transfers on ``iommu_treq`` with
-``iommu_treq_prefetch`` high since the counters were last cleared.
+it equals the number of prefetch requests first presented on ``iommu_treq``
+since the counters were last cleared.
 
 
 =================
@@ -409,7 +411,8 @@ paused between beats.
 
 B responses return in order because there is one ID. The block drains each
 write at its B response. SLVERR and DECERR are counted and logged, and the
-write drains as usual. Up to 256 writes can be outstanding on AXI4.
+write drains as usual. Up to 256 writes can be outstanding on AXI4, and at
+least 254 while writes wait at ingress.
 
 Hit latency
 -----------
@@ -418,7 +421,10 @@ With an empty buffer, AXI4 ready and the write's translation held, the block
 raises ``m_axi_awvalid`` and the first ``m_axi_wvalid`` within 8 core_clk
 cycles, counted from the edge that accepts the first ingress beat to the edge
 at which each is first seen high. The design sees ``m_axi_awvalid`` high at
-the fifth edge and the first ``m_axi_wvalid`` at the seventh.
+the fifth edge and the first ``m_axi_wvalid`` at the seventh, or at the eighth
+when the line four after the write's first line is written at the fifth edge
+(a five-beat write, or a write followed at full rate), because a bank write
+goes before the read.
 
 
 ==================
@@ -530,8 +536,9 @@ AXI_ATTR
 --------
 
 ``AXI_ATTR`` gives the AXI4 attributes of every write. It is in the cfg_clk
-domain. Each AW carries the value that the core domain holds in the cycle
-before the AW is first presented.
+domain. An AW first seen high on ``m_axi_awvalid`` at or before the edge
+after the one that performs a write of ``AXI_ATTR`` carries the old value.
+Every later AW carries the new value.
 
 =====  ===============  ======  =================================================
 Bits   Field            Reset   Function
@@ -587,7 +594,10 @@ CNT_BERRORS       A B response with SLVERR or DECERR.
 A lookup that waits on a PENDING record counts as neither hit nor miss. A
 lookup refused for want of a free entry is repeated and counted once, when it
 is taken. When the block is idle, every counter is exact. While traffic runs,
-a read returns the count at some cycle within a few cycles of the read.
+a read returns the count held at the edge that accepts its address. It
+includes every event at least three core_clk cycles before that edge (for a
+beat, a write or an invalidation, its acceptance edge), and a bus error once
+its write has drained.
 
 ERR_STATUS
 ----------
@@ -785,7 +795,7 @@ listed below.
    * - ``CTRL.enable`` cleared while a write is arriving
      - The write's remaining beats wait until ``CTRL.enable`` is set again.
    * - ``AXI_ATTR`` written while writes are issued
-     - An AW first presented at or before the edge that performs the write carries the old value. Every AW first presented after it carries the new value.
+     - An AW first seen high on ``m_axi_awvalid`` at or before the edge after the one that performs the write carries the old value. Every later AW carries the new value.
    * - ``CTRL.prefetch_enable`` cleared while a prefetch is outstanding
      - The prefetch completes as usual. No new prefetch is sent.
 

@@ -383,10 +383,19 @@ of the SDC's own 35 ps. The values stand in kit.mk and are listed below.
 Stage                  Margin   Applied to
 =====================  =======  =============================================
 Placement              60 ps    synthesis, floorplan, global and detailed
-                                placement
-Clock tree             30 ps    the clock tree stage
-Routing                0 ps     global and detailed routing, ECO, final
-Hold repair            10 ps    hold slack margin at every repair
+                                placement, and the repair after placement
+Clock tree             30 ps    the clock tree stage, and the repair after
+                                global routing, which loads that stage's
+                                SDC; the block's hook reads the SDC again
+                                with the routing margin after that repair
+Routing                0 ps     the constraints written after global
+                                routing, detailed routing and final; no
+                                repair uses it
+Timing ECO             5 ps     setup and hold margin of the repair on the
+                                routed database (``ECO_SETUP_MARGIN``,
+                                ``ECO_HOLD_MARGIN``)
+Hold repair            10 ps    hold slack margin of the repairs after
+                                placement, the clock tree and global routing
 Slew and capacitance   20%      ``SLEW_MARGIN`` and ``CAP_MARGIN`` of every
                                 design-rule repair before routing
 =====================  =======  =============================================

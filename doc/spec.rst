@@ -45,7 +45,8 @@ Stream table                                ``STREAMS`` entries (8 to 20,
 Translation tags                            32
 Outstanding invalidations                   4
 Hit latency (specification's limit)         8 core cycles, acceptance to AW
-Hit latency (design)                        5 cycles to AW, 7 to the first W
+Hit latency (design)                        5 cycles to AW, 7 or 8 to the
+                                            first W
 Outstanding AXI4 writes                     up to 256 (one ID, B in order)
 Scan chains                                 16 (15 core_clk, 1 cfg_clk)
 ==========================================  ====================================
@@ -149,12 +150,15 @@ Cycle    Unit                   Step
 =======  =====================  ============================================
 
 ``m_axi_awvalid`` is first seen high at edge 5 and the first
-``m_axi_wvalid`` at edge 7, so the counts are 5 and 7 of the 8 allowed. The
-latency run of the top-level testbench measures these two counts on nine
-writes of different offsets, lengths, byte enables and page sizes, a
-zero-length write among them. The W path has one spare
-stage. The floorplan keeps the data macros' read path
-within one cycle so that the spare stage stays free.
+``m_axi_wvalid`` at edge 7, or at edge 8 when the line four after line *L*,
+which is in the same bank, is written at edge 5: a five-beat write, or a
+write followed by others at full rate. The bank write goes first and the
+read is taken one cycle later (section `Data buffer`_). The counts are 5
+and 7 or 8 of the 8 allowed. The latency run of the top-level testbench
+measures these two counts on nine writes of different offsets, lengths,
+byte enables and page sizes, a zero-length write among them. The W path has
+one spare stage, and the retried read uses it. The floorplan keeps the data
+macros' read path within one cycle, so no other stage is needed.
 
 The later beats of a write follow at one a cycle when ingress delivers them
 at one a cycle. A beat that ingress has not yet written holds ``m_axi_wvalid``

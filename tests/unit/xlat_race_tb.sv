@@ -1,5 +1,6 @@
 // ============================================================================
-// xlat_race_tb.sv -- directed response, kill and fault races
+// xlat_race_tb.sv -- directed response, kill and fault races, and responses
+// on a tag whose request has not transferred
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -202,6 +203,13 @@ module xlat_race_tb #(
   int               fault_delivery [longint][$];
   bit [XTAGS-1:0]   tag_out;
 
+  // One response that the IOMMU was not asked for, transferred at edge
+  // stray_edge (none when negative); it takes the place of a due answer.
+  int               stray_edge = -1;
+  logic [XTAG_W-1:0] stray_tag;
+  logic [PFN_W-1:0] stray_pfn;
+  bit               stray_fault;
+
   always @(negedge clk) begin
     int pick;
     iommu_trsp_valid <= 1'b0;
@@ -212,7 +220,13 @@ module xlat_race_tb #(
         pick = i;
       end
     end
-    if (!rst && iommu_trsp_ready && pick >= 0) begin
+    if (!rst && iommu_trsp_ready && cycle == stray_edge) begin
+      iommu_trsp_valid <= 1'b1;
+      iommu_trsp_tag <= stray_tag;
+      iommu_trsp_pfn <= stray_pfn;
+      iommu_trsp_size <= SIZE_4K;
+      iommu_trsp_fault <= stray_fault;
+    end else if (!rst && iommu_trsp_ready && pick >= 0) begin
       iommu_trsp_valid <= 1'b1;
       iommu_trsp_tag <= XTAG_W'(answers[pick].tag);
       iommu_trsp_pfn <= answers[pick].pfn;
@@ -237,6 +251,8 @@ module xlat_race_tb #(
   bit               in_flight;
   waiter_t          flight;
   int               retries;
+  int               load_edge;
+  int               taken_tag [longint];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -271,6 +287,17 @@ module xlat_race_tb #(
         retries++;
       end
 
+      // edge that loads a request into the port register
+      if (request_valid && request_ready) begin
+        load_edge = cycle;
+      end
+
+      // a stray response must not reach the stream table
+      if (stray_edge >= 0 && cycle == stray_edge + 1 && u_link.returned) begin
+        fail($sformatf("response on tag %0d transferred at edge %0d, before its request's transfer, was delivered",
+                       stray_tag, stray_edge));
+      end
+
       // request taken by the IOMMU
       if (iommu_treq_valid && iommu_treq_ready) begin
         answer_t answer;
@@ -281,6 +308,7 @@ module xlat_race_tb #(
           fail($sformatf("tag %0d reused before its response", iommu_treq_tag));
         end
         tag_out[iommu_treq_tag] = 1'b1;
+        taken_tag[key] = int'(iommu_treq_tag);
         id = answer_for(key, cycle);
         answer.tag = int'(iommu_treq_tag);
         answer.key = key;
@@ -300,7 +328,7 @@ module xlat_race_tb #(
       end
 
       // response delivered to the stream table in the next cycle
-      if (iommu_trsp_valid && iommu_trsp_ready) begin
+      if (iommu_trsp_valid && iommu_trsp_ready && cycle != stray_edge) begin
         foreach (answers[i]) begin
           if (answers[i].tag == int'(iommu_trsp_tag) && answers[i].due <= cycle) begin
             if (!first_delivery.exists(answers[i].key)) begin
@@ -465,6 +493,9 @@ module xlat_race_tb #(
     last_delivery.delete();
     accept_count.delete();
     fault_delivery.delete();
+    taken_tag.delete();
+    stray_edge = -1;
+    load_edge = -1;
     tag_out = '0;
     next_version = 0;
     hold_answers = 1'b0;
@@ -793,11 +824,106 @@ module xlat_race_tb #(
   endtask
 
   // ==========================================================================
+  // Response on a tag whose request has not transferred
+  // ==========================================================================
+
+  // A write misses and its demand request is loaded at edge L, lookup_to_load
+  // edges after its lookup, with tag 0. The IOMMU holds iommu_treq_ready low
+  // for hold edges after L, so the request transfers at T = L + 1 + hold. A
+  // response on tag 0, with frame of no mapping and with or without the
+  // fault bit, is transferred at edge L + offset. Up to T it must be ignored,
+  // and the write must take the IOMMU's own answer, which comes five edges
+  // after T. At T + 1 the tag is outstanding: there the IOMMU's own answer is
+  // transferred, with the fault bit of the page, and must be delivered.
+  localparam int STRAY_LATENCY = 6;
+
+  int lookup_to_load;
+  int stray_faults_before;
+
+  task automatic stray_response(int hold, int offset, bit fault);
+    int lookup_edge;
+    int transfer_edge;
+    bit answer_early;
+    longint page;
+    longint key;
+    string name;
+    restart();
+    name = $sformatf("stray_response hold %0d offset %0d fault %0d", hold, offset, fault);
+    prefetch_enable = 1'b0;
+    iommu_treq_ready = 1'b0;
+    page = BASE_PAGE + 8192;
+    key = page_key(1, page);
+    answer_early = offset == hold + 2;
+    void'(add_version(1, page, 0, answer_early && fault));
+    latency_of[key] = answer_early ? 2 : STRAY_LATENCY;
+    step();
+    lookup_edge = cycle;
+    transfer_edge = lookup_edge + lookup_to_load + 1 + hold;
+    if (!answer_early) begin
+      stray_edge = lookup_edge + lookup_to_load + offset;
+      stray_tag = '0;
+      stray_pfn = PFN_W'(40'h00_0300_0000 + longint'(offset));
+      stray_fault = fault;
+    end
+    lookup(1, page);
+    step_to(transfer_edge);
+    iommu_treq_ready = 1'b1;
+    step(3);
+    if (load_edge != lookup_edge + lookup_to_load) begin
+      fail($sformatf("%s: request loaded at edge %0d, expected %0d", name, load_edge, lookup_edge + lookup_to_load));
+    end
+    if (!first_accept.exists(key) || first_accept[key] != transfer_edge || taken_tag[key] != 0) begin
+      fail($sformatf("%s: request transferred at edge %0d with tag %0d, expected edge %0d with tag 0", name,
+                     first_accept.exists(key) ? first_accept[key] : -1,
+                     taken_tag.exists(key) ? taken_tag[key] : -1, transfer_edge));
+    end
+    step(STRAY_LATENCY + 4);
+    if (!first_delivery.exists(key)
+        || first_delivery[key] != transfer_edge + (answer_early ? 2 : STRAY_LATENCY)) begin
+      fail($sformatf("%s: answer delivered at edge %0d, expected %0d", name,
+                     first_delivery.exists(key) ? first_delivery[key] : -1,
+                     transfer_edge + (answer_early ? 2 : STRAY_LATENCY)));
+    end
+    if (waiters.size() != 1 || waiters[0].page != page) begin
+      fail($sformatf("%s: %0d writes waiting, expected the one write", name, waiters.size()));
+    end else begin
+      waiters[0].must_fault = answer_early && fault;
+    end
+    settle(name);
+    if (resolved_fault != stray_faults_before + (answer_early && fault ? 1 : 0)) begin
+      fail($sformatf("%s: %0d writes dropped, expected %0d", name, resolved_fault - stray_faults_before,
+                     answer_early && fault ? 1 : 0));
+    end
+    stray_faults_before = resolved_fault;
+  endtask
+
+  // edges from a lookup that misses to the load of its request, with the
+  // link idle
+  task automatic stray_calibrate();
+    int lookup_edge;
+    restart();
+    prefetch_enable = 1'b0;
+    void'(add_version(1, BASE_PAGE + 8192, 0, 1'b0));
+    step();
+    lookup_edge = cycle;
+    lookup(1, BASE_PAGE + 8192);
+    step(12);
+    lookup_to_load = load_edge - lookup_edge;
+    if (load_edge < 0 || lookup_to_load < 1 || lookup_to_load > 8) begin
+      fail($sformatf("stray_calibrate: request loaded at edge %0d after lookup at %0d", load_edge, lookup_edge));
+      lookup_to_load = 2;
+    end
+    settle("stray_calibrate");
+    stray_faults_before = resolved_fault;
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
     int latencies [3] = '{2, 6, 14};
+    int stray_holds [3] = '{0, 1, 4};
     lk_valid = 1'b0;
     kill_valid = 1'b0;
     res_valid = 1'b0;
@@ -848,6 +974,17 @@ module xlat_race_tb #(
     fault_waiters(NO_THIRD, 1'b1, 1'b0);
     fault_waiters(2, 1'b0, 1'b0);
     fault_waiters(2, 1'b0, 1'b1);
+
+    // case: a response at every edge from one before the load of its tag's
+    // request to one after the request's transfer, the request transferring
+    // at the edge after its load or held on the port
+    stray_calibrate();
+    foreach (stray_holds[h]) begin
+      for (int offset = -1; offset <= stray_holds[h] + 2; offset++) begin
+        stray_response(stray_holds[h], offset, 1'b0);
+        stray_response(stray_holds[h], offset, 1'b1);
+      end
+    end
 
     $display("runs %0d, resolved %0d valid %0d fault, lookups refused %0d", runs, resolved_valid,
              resolved_fault, retries);

@@ -330,6 +330,29 @@ if {[llength $unguided] > 0} {
 }
 utl::info FLW 343 "[dict size $edited_nets] changed nets got new guides"
 
+# Record of the changed cells and the database before the route
+# Every new, resized or moved cell with its master and place goes to
+# 5_4_eco_cells.txt, and the database with its guides to
+# 5_4_eco_pre_route.odb, so that a route that ends with violations can be
+# read against the cells that the repair changed.
+set channel [open $::env(REPORTS_DIR)/5_4_eco_cells.txt w]
+puts $channel "# change cell master x_um y_um"
+foreach inst $changed_cells {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    set change new
+  } elseif {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
+    set change resized
+  } else {
+    set change moved
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [format "%s %s %s %.3f %.3f" $change $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_pre_route.odb
+
 # Non-default rules of kept wires
 # The tree's root nets carry the tree builder's non-default rule (double
 # spacing). Their wires were routed under it, but a detailed route of the
