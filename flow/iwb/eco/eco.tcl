@@ -376,26 +376,16 @@ utl::info FLW 344 "[llength $ruled_nets] nets with kept wires routed without the
 # cell has its signal nets routed again, and the router starts once more.
 # The router's messages go to a file of each attempt and then to the log,
 # since the error that stops it carries only its code.
-# An attempt that ends with violations has the signal nets named in its
-# violation report routed again from their guides: on the first run with
-# gated macros, 21 hold buffers beside the data macros left 325 markers
-# after 64 iterations, every one on nets next to the changed cells.
-proc reroute_violating_nets {report} {
-  set block [ord::get_db_block]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names [dict create]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names $name 1
-  }
+# An attempt that ends with violations is followed by one route of every
+# signal net from its guides, the clock nets keeping their wires. On the
+# first run with gated macros (2f2cedc), 21 hold buffers beside the data
+# macros left 325 markers after 64 iterations, and routing the 221 nets
+# that the markers named again brought back the same 325: the router's
+# repair of a few nets among kept wires did not converge there.
+proc destroy_signal_wires {} {
   set destroyed 0
-  foreach name [dict keys $names] {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -404,6 +394,7 @@ proc reroute_violating_nets {report} {
   return $destroyed
 }
 
+set full_route 0
 for {set attempt 1} {1} {incr attempt} {
   set router_log $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
   utl::redirectFileBegin $router_log
@@ -415,15 +406,13 @@ for {set attempt 1} {1} {incr attempt} {
   puts $router_text
   if {!$failed} {
     set left [detailed_route_num_drvs]
-    if {$left == 0 || $attempt >= 4} {
+    if {$left == 0 || $full_route || $attempt >= 4} {
       break
     }
     file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_$attempt.rpt
-    set destroyed [reroute_violating_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-    utl::warn FLW 345 "detailed routing attempt $attempt left $left violations; $destroyed nets that they name are routed again"
-    if {$destroyed == 0} {
-      break
-    }
+    set destroyed [destroy_signal_wires]
+    set full_route 1
+    utl::warn FLW 345 "detailed routing attempt $attempt left $left violations; every signal net ($destroyed) is routed again from its guides"
     continue
   }
   if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $router_text -> pin_name]} {
