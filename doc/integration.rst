@@ -14,11 +14,11 @@ lists the views and how each is written and checked, and defines how the
 project's own scripts measure the specification's targets that the
 ``signoff`` command does not measure.
 
-Every figure below names the run that made it. The layout figures come from
-the routed run of 863340d (runs/route_863340d.rst). The pin map and the
-views come from ``make views`` at commit cf331db on the results of that
-run, and the model check from ``make views-check`` and ``make
-views-check-negative`` at commit 05560eb on those views.
+Every figure below names the run that made it. The block handed off is the
+signed-off run of afe2576 (runs/route_afe2576.rst). Its layout, clock,
+power, IR-drop and scan figures come from that run's ``make signoff``, and
+the pin map, the views and the model check from ``make views`` and ``make
+views-check`` on its results.
 
 
 ================
@@ -119,20 +119,20 @@ their uncertainty. The divider belongs next to the two pins, which are
 
 The block's clock trees start at the pins, and its port budgets count from
 each tree's mean arrival at the registers. The insertion delays of the
-routed run are listed below (runs/measure_863340d/clock_tree.txt, ``make
-measure`` at commit 8326213). The timing models carry the same trees in
+routed run are listed below (runs/measure/clock_tree.txt, ``make
+measure`` on run afe2576). The timing models carry the same trees in
 their clock arcs.
 
 ==========  ======  ==========  ==========  ==========  =========
 Clock       Corner  Sinks       Mean (ps)   Min (ps)    Max (ps)
 ==========  ======  ==========  ==========  ==========  =========
-core_clk    SS      9,866       428.7       356.5       493.7
-core_clk    FF      9,866       260.6       219.5       297.4
-cfg_clk     SS      74          429.9       401.0       487.9
-cfg_clk     FF      74          264.4       245.0       299.6
+core_clk    SS      9,899       431.5       395.8       465.6
+core_clk    FF      9,899       261.7       241.5       285.6
+cfg_clk     SS      74          426.4       415.6       447.3
+cfg_clk     FF      74          263.9       255.8       279.8
 ==========  ======  ==========  ==========  ==========  =========
 
-The two trees' means lie within 1.1 ps (SS) and 3.8 ps (FF) of each other,
+The two trees' means lie within 5.0 ps (SS) and 2.1 ps (FF) of each other,
 so the top balances both pins to the same arrival.
 
 Resets
@@ -199,9 +199,9 @@ pins run at 100 MHz in phase and the shift period is 10 ns.
 Power and IR drop
 =======================
 
-The block draws 116.8 mW at TT on the bench's workload (sign-off of the
-routed run of 863340d, ``signoff run signoff/iwb.toml --record``,
-runs/route_863340d.rst). Sign-off's static analysis takes the supplies as
+The block draws 84.8 mW at TT on the bench's workload (sign-off of the
+routed run of afe2576, ``signoff run signoff/iwb.toml --record``,
+runs/route_afe2576.rst). Sign-off's static analysis takes the supplies as
 ideal at the M9 pin shapes, with the specification's macro power of 2.5 mW
 for each data macro and 1 mW for each other macro. The share of the
 specification's 2.5% limit that the block uses is listed below.
@@ -209,8 +209,8 @@ specification's 2.5% limit that the block uses is listed below.
 =====  ==========  ===========  ====================
 Rail   Block drop  Share        Left to the top grid
 =====  ==========  ===========  ====================
-VDD    0.90%       36% of 2.5%  1.60%
-VSS    0.95%       38% of 2.5%  1.55%
+VDD    0.92%       37% of 2.5%  1.58%
+VSS    0.89%       36% of 2.5%  1.61%
 =====  ==========  ===========  ====================
 
 The drops of the block and of the top's grid add at the cells, so the top's
@@ -230,31 +230,26 @@ The block is full scan with 16 chains. In shift mode ``scan_en`` and
 ``test_mode`` are high, both resets are held high, and both clocks run at
 100 MHz in phase. ``test_mode`` opens every clock gate and takes the resets
 from the pins. Each chain holds the flops of one clock domain, as listed
-below (runs/scan_flush_863340d.txt, flush of the final netlist of the routed
-run of 863340d).
+below (runs/scan_flush_afe2576.txt, flush of the final netlist of the
+routed run of afe2576).
 
 =========  =====================  ========  ===========  ==================
 Chain      Ports                  Clock     Flops        Output
 =========  =====================  ========  ===========  ==================
-0 to 14    ``scan_in[0..14]``,    core_clk  657 or 658   inverted on the
-           ``scan_out[0..14]``                           657-flop chains
+0 to 14    ``scan_in[0..14]``,    core_clk  659 or 660   inverted on the
+           ``scan_out[0..14]``                           659-flop chains
 15         ``scan_in[15]``,       cfg_clk   72           not inverted
            ``scan_out[15]``
 =========  =====================  ========  ===========  ==================
 
-The lengths by chain are 658 for chains 0, 1, 2, 4, 7, 9, 10, 11 and 12,
-and 657 for chains 3, 5, 6, 8, 13 and 14. The scan flop has only an
+The lengths by chain are 659 for chains 6, 10 and 14, and 660 for the
+other core_clk chains. The scan flop has only an
 inverted output, so a chain of *n* flops delivers its input after *n* shift
 cycles, inverted when *n* is odd. The longest chain sets the shift time of
-one pattern, 6.58 us at 100 MHz. All 9,936 scan flops are on a chain, and
+one pattern, 6.60 us at 100 MHz. All 9,969 scan flops are on a chain, and
 the four flops of the two reset synchronizers are not. In functional mode
 ``scan_out`` follows the last flop of its chain and its value is not
 specified.
-
-``scan_in[2]`` reaches the first flop of its chain without a port buffer.
-With the 0 ps minimum input delay its hold check fails by 27.6 ps at SS and
-16.9 ps at FF (signoff/pending), so the top must give that input a minimum
-delay of at least 28 ps until the chain gets a buffer.
 
 
 ==============

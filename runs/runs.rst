@@ -11,6 +11,9 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+afe2576    routed       +27.3      0         +4.9 FF   --        0     8,723       route_afe2576.rst
+afe2576    global rt.   +27.4      0         +8.0 FF   0         --    --          route_afe2576.rst
+afe2576    clock tree   -25.6      -33.2     +6.9 FF   --        --    --          route_afe2576.rst
 2f2cedc    ECO          stopped    --        --        --        325   --          route_2f2cedc.rst
 2f2cedc    global rt.   +30.5      0         +5.9 FF   0         --    --          route_2f2cedc.rst
 2f2cedc    clock tree   -25.9      -131.1    +6.8 FF   --        --    --          route_2f2cedc.rst
