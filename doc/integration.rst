@@ -363,11 +363,10 @@ on that arc and on nothing that the unchanged model passes
 (runs/views/model_check_negative.txt).
 
 The results are summarized below from runs/views/model_check.txt (``make
-views-check`` at commit 05560eb on the views of cf331db). Each figure is the
-largest over the compared arcs of one model, in ps. The two diff columns
-give the model's value less the block's, as a magnitude. The three OCV
-columns give the block's figure with the SDC's derates less its figure
-without them.
+views-check`` on the views of run afe2576). Each figure is the largest over
+the compared arcs of one model, in ps. The two diff columns give the
+model's value less the block's, as a magnitude. The three OCV columns give
+the block's figure with the SDC's derates less its figure without them.
 The last two columns give the latest less the earliest clock-to-output
 arrival of an output, without and with the derates.
 
@@ -377,47 +376,23 @@ Mode    Corner  Arcs  Inputs  Outputs  OCV     OCV     OCV     Late   Late
                                                                early  early,
                                                                       derated
 ======  ======  ====  ======  =======  ======  ======  ======  =====  =======
-func    SS      88    0.0     19.5     54.5    36.2    36.4    26.2   92.1
-func    FF      88    0.0     19.9     33.0    21.5    21.6    13.1   53.9
-shift   SS      60    0.0     13.1     54.5    34.9    36.4    23.9   92.1
-shift   FF      60    0.0     13.6     33.0    21.5    21.6    12.3   53.9
+func    SS      88    0.0     0.3      59.0    38.9    40.4    29.8   109.1
+func    FF      88    0.0     0.3      34.6    24.0    24.9    18.1   66.9
+shift   SS      60    0.0     0.3      59.0    38.9    39.0    25.7   97.9
+shift   FF      60    0.0     0.3      34.6    24.0    23.7    13.2   58.7
 ======  ======  ====  ======  =======  ======  ======  ======  =====  =======
 
-Every setup and hold arc of the four models matches the block.
-Clock-to-output matches within 0.3 ps at every output whose port net inside
-the block is under 0.2 fF. The five outputs below have longer port nets, and
-the model is early at them by the figures listed. Four of them miss the
-limit, so the check fails on 24 of its 296 arcs.
-
-========================  ==============  ===============  ===============
-Output                    Net inside      Model early, SS  Model early, FF
-========================  ==============  ===============  ===============
-``iommu_treq_page[44]``   6.04 fF         3.2 ps           3.1 ps
-``iommu_treq_valid``      15.69 fF        4.9 ps           6.5 ps
-``s_axil_rdata[0]``       14.89 fF        6.5 ps           7.2 ps
-``scan_out[15]``          26.72 fF        13.1 ps          13.6 ps
-``scan_out[0]``           26.36 fF        19.5 ps          19.9 ps
-========================  ==============  ===============  ===============
-
-The model's table holds the driver's delay over a lumped load. Where the
-driver is far from the pin, the top's 5 fF sits at the end of a resistive
-wire and adds more delay than the table gives. The record is
-runs/views_863340d.rst, and the miss stands in signoff/pending. On the
-routed run of a71667b the check fails on 28 arcs at the same four outputs,
-by up to 15.2 ps, and 221 of the 817 outputs lie more than 5 um from their
-drivers (runs/views_ports_7955ac5.rst). From commit 7955ac5 the flow places
-every port's buffer at its pin (doc/floorplan.rst, section Port buffers),
-but no routed run of it has been made. Until one passes the check, the top
-must take these outputs' clock-to-output from the report's block column, or
-add 20 ps to their arcs.
+Every one of the 296 compared arcs lies within the limit. Each port's
+buffer stands at its pin (doc/floorplan.rst, section Port buffers), so the
+clock-to-output of every checked output matches within 0.3 ps.
 
 The OCV columns are what the top adds to the models' setup and hold arcs to
-time the block's inside as its own sign-off does: up to 54.5 ps on setup
-(``s_axil_araddr[2]``) and 36.2 ps on hold (``iommu_inv_page[0]``) at SS,
-and 33.0 and 21.5 ps at FF. The report gives the figure of each checked
-port. For hold on paths from the block's outputs the top takes the earliest
-arrival from the report's early rows, which lie up to 92.1 ps (SS) and
-53.9 ps (FF) before the derated latest one.
+time the block's inside as its own sign-off does: up to 59.0 ps on setup
+and 38.9 ps on hold (both ``s_axil_araddr[2]``) at SS, and 34.6 and
+24.0 ps at FF. The report gives the figure of each checked port. For hold
+on paths from the block's outputs the top takes the earliest arrival from
+the report's early rows, which lie up to 109.1 ps (SS) and 66.9 ps (FF)
+before the derated latest one.
 
 LEF abstract
 ------------
@@ -445,14 +420,14 @@ The views have the following limits, which the integrator must allow for.
 * ASAP7 has one OpenRCX rule set for every corner, so both SPEF files hold
   the same extraction. Corner differences are in the cell libraries only.
 
-* In shift mode OpenSTA disables the clock gates' rising arc from CLK to
-  GCLK, because their test enable is held at 1 (``report_disabled_edges``:
-  ``u_icg CLK GCLK constant SE=1``). With ``constraints/shift.sdc`` 7,480 of
-  the 9,960 register clock pins then have no clock at SS. The shift models
-  therefore have no arcs at ports whose first or last flop lies behind a
-  clock gate, among the checked ports ``scan_in[0]`` and ``scan_out[0]``
-  (runs/views_863340d.rst). The functional data ports have no shift arcs
-  either, because ``scan_en`` selects every flop's scan input.
+* In shift mode OpenSTA disables the clock gates' arcs from CLK to GCLK,
+  because their test enable is held at 1 (``report_disabled_edges`` on run
+  afe2576 with ``constraints/shift.sdc``: 198 arcs of the form ``u_icg CLK
+  GCLK constant SE=1``). The shift models therefore have no arcs at ports
+  whose first or last flop lies behind a clock gate, among the checked
+  ports ``scan_in[0]`` and ``scan_out[0]`` (runs/views/model_check.txt).
+  The functional data ports have no shift arcs either, because ``scan_en``
+  selects every flop's scan input.
 
 
 ===========================

@@ -89,10 +89,31 @@ core_clk skew, routed, SS         49.1 ps         69.8 ps
 Hold cells at the global route    3,342           2,805
 ================================  ==============  ==============
 
-The power groups of 330d073 were not kept; its classes on the global
-route of a40407c (the same flow) are in runs/power_2f2cedc.rst. The
-estimate of the workload on this run's final database by class is in
-runs/power/afe2576_route_classes.txt. The worst setup path ends on a
+The power groups of 330d073 were not kept. The table below sets the
+classes of ``make power-estimate POWER_STAGE=route`` on this run's final
+database (runs/power/afe2576_route_{summary,classes}.txt, taken at a833182,
+whose flow is that of afe2576; 84.84 mW with the 44 mW of stated macro
+power, against sign-off's 84.80) beside those of the global route of
+a40407c, the flow of 330d073 (runs/power_2f2cedc.rst).
+
+============================  ==========  ==========
+Class, Liberty power in mW    a40407c     afe2576
+============================  ==========  ==========
+Data macros                   39.668      20.575
+Tag register files            9.413       0.807
+Metadata macros               4.832       0.258
+Clock tree buffers            3.844       3.865
+Balance buffers               0.736       0.102
+Macro clock gates             --          0.129
+Register clock pins           3.824       3.859
+Hold cells                    0.451       0.489
+Data-path buffers             2.730       2.846
+Other                         7.922       7.910
+Liberty total                 73.42       40.84
+With the stated macro power   117.42      84.84
+============================  ==========  ==========
+
+The worst setup path ends on a
 metadata macro's write data (``u_slots/ring_head[0]`` to
 ``u_slots/u_meta_seq/u_mem/wd_in[20]``) and the worst hold path on a data
 macro's write data (``u_ingress/write_data[367]`` to
@@ -152,7 +173,18 @@ The macro clock pins lie -14.6 to 20.7 ps about the register mean at SS
 after routing, with transitions of 32.4 to 35.1 ps (6_final_clock.txt of
 the flow; ``make macro-clocks`` passes).
 
-6. Not run or not checked
+6. Views
+========
+
+``make views views-check`` on this run's results: every one of the 296
+compared arcs of the four Liberty models lies within 5 ps of the block's
+own timing, the outputs within 0.3 ps (runs/views/model_check.txt), and
+``make views-check-negative`` fails on its changed arc alone
+(runs/views/model_check_negative.txt). On the routed runs of 863340d and
+a71667b the check had failed at outputs whose buffers lay far from their
+pins; the port buffers at their pins mend that.
+
+7. Not run or not checked
 =========================
 
 * ``signoff run --release`` and a run from a clean clone were not made for
