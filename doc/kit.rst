@@ -589,11 +589,15 @@ Corner names in ``make views``      the views are written per corner
 
 The timing ECO stage (flow/iwb/eco/eco.tcl) extracts parasitics without
 sourcing extraction_rc.tcl, so its extraction uses the doubled via
-resistance. The final stage takes that stage's database. The ECO repairs
+resistance. The final stage takes that stage's database. The ECO first
+swaps threshold-voltage flavours for hold and slew, which keeps every
+wire, and passes the database on when that closes it. Otherwise it repairs
 slew and capacitance to 90% of their limits, setup and hold to 5 ps, and
 routes only the nets whose pins changed and the signal nets of cells
 beside them; clock nets keep their wires, and the tree's non-default
-rules are taken off the kept wires during that route. The items that
+rules are taken off the kept wires during that route. When that route
+ends with violations, every signal net is routed again from its guides.
+The items that
 moved from the block's files into the set-up, and the comparisons that
 showed the tools' inputs unchanged, are recorded in
 runs/kit_setup_c60b44e.rst.
