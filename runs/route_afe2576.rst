@@ -40,6 +40,11 @@ signoff run         about 20    SIGNOFF PASS, 28 checks passed
                     min
 ==================  ==========  ===============================================
 
+The pictures of the final stage are runs/route/layout_small.png
+(placement, scaled), runs/route/routing.png and runs/route/congestion.png;
+the congestion map's hot areas lie in the logic south and east of the
+macro columns, where global routing reported no overflow.
+
 2. Sign-off
 ===========
 
@@ -172,11 +177,6 @@ for the round, is the fix that a next run would take.
 The macro clock pins lie -14.6 to 20.7 ps about the register mean at SS
 after routing, with transitions of 32.4 to 35.1 ps (6_final_clock.txt of
 the flow; ``make macro-clocks`` passes).
-
-The pictures of the final stage are runs/route/layout_small.png
-(placement, scaled), runs/route/routing.png and runs/route/congestion.png;
-the congestion map's hot areas lie in the logic south and east of the
-macro columns, where global routing reported no overflow.
 
 6. Views
 ========
