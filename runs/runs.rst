@@ -11,6 +11,8 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+0309db2    global rt.   +33.0      0         +10.0 FF  0         --    --          balance_trial_0309db2.rst
+0309db2    clock tree   -2.8       -10.2     +9.6 FF   --        --    --          balance_trial_0309db2.rst
 afe2576    routed       +27.3      0         +4.9 FF   --        0     8,723       route_afe2576.rst
 afe2576    global rt.   +27.4      0         +8.0 FF   0         --    --          route_afe2576.rst
 afe2576    clock tree   -25.6      -33.2     +6.9 FF   --        --    --          route_afe2576.rst
