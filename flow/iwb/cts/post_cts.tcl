@@ -422,10 +422,7 @@ proc trial_round {clock corner target rejected_name} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue name]
     set gap [expr {$target - [dict get $nodes $name latest]}]
-    if {$gap < $::trial_gap_ps} {
-      continue
-    }
-    if {[tree_node $name] && ![dict exists $rejected $name]} {
+    if {$gap >= $::trial_gap_ps && [tree_node $name] && ![dict exists $rejected $name]} {
       set buffer clock_balance_$::balance_buffers
       delay_node $name 1
       lappend tried [list $name $buffer [dict get $nodes $name latest]]
