@@ -15,7 +15,9 @@ project's own scripts measure the specification's targets that the
 ``signoff`` command does not measure.
 
 Every figure below names the run that made it. The block handed off is the
-signed-off run of afe2576 (runs/route_afe2576.rst). Its layout, clock,
+SIGNOFF PASS run of afe2576 (runs/route_afe2576.rst), which is not signed
+off: the capacitance share of the RC correlation and the stage margins stay
+listed as misses. Its layout, clock,
 power, IR-drop and scan figures come from that run's ``make signoff``, and
 the pin map, the views and the model check from ``make views`` and ``make
 views-check`` on its results.

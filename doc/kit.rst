@@ -325,7 +325,7 @@ Steiner tree and has vias, so the estimate falls short of extraction.
 ``make rc-placement`` times the same nets and arcs as the RC correlation on
 the routed database, once extracted and once with the placement estimate,
 and writes the ratios below (runs/stage_margins/b8312b6_rc_placement.txt,
-on the signed-off run of b8312b6, before the factor).
+on the SIGNOFF PASS run of b8312b6, before the factor).
 
 ======================================  ===========================
 Item                                    Extracted over estimated

@@ -1552,7 +1552,7 @@ No endpoint among the worst 1,000 may lose more than its stage's margin at
 the next stage. The project's script compares the worst 1,000 endpoints of
 each pair of stages (``make measure-margins``), and ``make measure-loss``
 splits the largest losses into clock, cell, wire and inserted-cell parts.
-In the signed-off run of 330d073, read in the functional mode as sign-off
+In the SIGNOFF PASS run of 330d073, read in the functional mode as sign-off
 reads it, the largest loss from placement to the clock tree was 128.4 ps
 (7 endpoints over 60 ps, all SRAM write data behind hold cells of the tree
 stage) and from the clock tree to routing 98.9 ps (198 over 30 ps, paths
@@ -1561,7 +1561,7 @@ behind hold buffers of the global route stage), so the target is not met
 had 216 and 589 endpoints over. Run 330d073 has 0.6% SLVT cells.
 
 The RC table is held to OpenRCX by the project's script
-(``make measure-rc``). In the signed-off run of 330d073 the median wire
+(``make measure-rc``). In the SIGNOFF PASS run of 330d073 the median wire
 delay of the 1,000 worst setup paths estimated from global routing is
 0.966 of the extracted value, within the 8% limit, while 28.3% of the nets over
 50 um have their capacitance within 10%, against 90%

@@ -9,7 +9,7 @@ by a merge that keeps main's files.
 1. Cause
 ========
 
-On the signed-off run of afe2576 the tree stage's balance pass stopped
+On the SIGNOFF PASS run of afe2576 the tree stage's balance pass stopped
 after one round at a core_clk spread of 52.7 ps at SS, above its stop of
 40 ps, and the routed skew came to 69.8 ps (runs/route_afe2576.rst,
 section 5). The pass counts buffers for every node with one mean step per

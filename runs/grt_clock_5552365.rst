@@ -16,7 +16,7 @@ wire file (the report of b8312b6 lists only the ten widest ratios).
 =======
 
 Three runs of the global route stage alone, each in a copy of one build of
-a40407c (the flow of the signed-off run 330d073) taken after its clock tree
+a40407c (the flow of the SIGNOFF PASS run 330d073) taken after its clock tree
 stage, so that the stage stamps rerun the global route only. No detailed
 routing was run.
 

@@ -12,8 +12,8 @@ corner, with that stage's parasitics (doc/integration.rst, power estimate
 section). The sign-off adds the specification's stated macro power
 (44 mW for the 20 macros, ``power.macro_mw`` of the limits) to its total;
 the totals here include it. The sign-off remains the judge of
-``power_mw``. On the global route of a40407c (the flow of the signed-off
-run 330d073) the estimate reads 117.42 mW against the signed-off
+``power_mw``. On the global route of a40407c (the flow of the SIGNOFF PASS
+run 330d073) the estimate reads 117.42 mW against sign-off's
 117.48 mW.
 
 ==========  ===========================================  ==========  ========

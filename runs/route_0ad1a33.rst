@@ -278,7 +278,7 @@ Views check                     0      0 of 288 arcs over 5 ps
   unchanged scan enable pin and then kept 776 violations. The cause of
   both is not known. The run went on with the swaps alone
   (``ECO_REPAIR=vt``), so the database is routed clean but not signed
-  off. Release 1.0 (9bf5f48) stays the signed-off design.
+  off. Release 1.0 (9bf5f48) stays the released design.
 * Both stage-margin boundaries fail (section 4). The reading of section
   4.1 makes the place-to-tree boundary stricter than the figures of
   release 1.0, which read 203.5 ps with the 40 ps taken off.

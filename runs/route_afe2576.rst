@@ -7,7 +7,7 @@ Status: SIGNOFF PASS in both modes. This is the run that main hands off.
 1. Run
 ======
 
-The run carries two changes against the signed-off run of 330d073: the
+The run carries two changes against the SIGNOFF PASS run of 330d073: the
 memory clock gates of 937359a, whose first run (2f2cedc) stopped in the
 ECO stage's route, and the translation link of f6457de, which takes a
 response only on a tag whose request transferred at an earlier edge. The

@@ -1,5 +1,5 @@
 #################################################################
-Signed-off run of b8312b6: ECO buffer repair routed, SIGNOFF PASS
+Run of b8312b6: ECO buffer repair routed, SIGNOFF PASS
 #################################################################
 
 1. Run
