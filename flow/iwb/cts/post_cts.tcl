@@ -379,7 +379,101 @@ foreach clock {core_clk cfg_clk} {
       $clock $round $count [llength $delayed] $step $low $high $earliest $target]
   }
 }
-utl::info FLW 317 "$::balance_buffers clock buffers inserted for balance"
+
+# Trial rounds
+# The rounds above count buffers with one mean step, and a buffer's delay
+# differs from node to node: 54 ps in front of the upper branches, about
+# 20 ps in front of a leaf. When the mean step leaves the spread above the
+# stop, each round puts one buffer in front of the top node of every branch
+# that lies at least trial_gap_ps before the latest register, measures, and
+# takes the buffer out again where it made that node later than the latest
+# register by more than trial_over_ps. A node that lost its buffer is not
+# tried again, and its children are tried in its place.
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [$buffer findITerm A]
+  set output_net [[$buffer findITerm Y] getNet]
+  set tree_net [$input getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $tree_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+proc trial_round {clock corner target rejected_name} {
+  upvar #0 $rejected_name rejected
+  set nodes [clock_nodes $clock $corner]
+  set tried {}
+  set queue {}
+  dict for {name node} $nodes {
+    if {[dict get $node parent] eq ""} {
+      lappend queue $name
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    set gap [expr {$target - [dict get $nodes $name latest]}]
+    if {$gap >= $::trial_gap_ps && [tree_node $name] && ![dict exists $rejected $name]} {
+      set buffer clock_balance_$::balance_buffers
+      delay_node $name 1
+      lappend tried [list $name $buffer [dict get $nodes $name latest]]
+      continue
+    }
+    foreach child [dict get $nodes $name children] {
+      lappend queue $child
+    }
+  }
+  if {[llength $tried] == 0} {
+    return {0 0}
+  }
+  estimate_parasitics -placement
+  set after [clock_nodes $clock $corner]
+  set kept 0
+  set removed 0
+  foreach entry $tried {
+    lassign $entry name buffer before
+    if {[dict get $after $name latest] > $target + $::trial_over_ps} {
+      remove_clock_buffer $buffer
+      dict set rejected $name 1
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  if {$removed > 0} {
+    estimate_parasitics -placement
+  }
+  list $kept $removed
+}
+
+set ::trial_gap_ps 12.0
+set ::trial_over_ps 4.0
+set ::trial_removed 0
+foreach clock {core_clk cfg_clk} {
+  lassign [clock_spread $clock $::balance_corner] low target
+  set high $target
+  set ::trial_rejected [dict create]
+  for {set round 1} {$round <= 8 && $high - $low > $::balance_skew_ps} {incr round} {
+    lassign [trial_round $clock $::balance_corner $target ::trial_rejected] kept removed
+    incr ::trial_removed $removed
+    lassign [clock_spread $clock $::balance_corner] low high
+    utl::info FLW 323 [format "%s trial round %d: %d buffers kept, %d taken out; registers %.1f to %.1f ps" \
+      $clock $round $kept $removed $low $high]
+    if {$kept == 0 && $removed == 0} {
+      break
+    }
+  }
+}
+utl::info FLW 317 "[expr {$::balance_buffers - $::trial_removed}] clock buffers inserted for balance"
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -522,12 +616,21 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # The delay cells are freed for hold repair alone, which takes the kit's
-# hold estimate of the wires
+# hold estimate of the wires. Repair inserts the freed cell of the best
+# delay per area, the largest: an HB4xp67 adds 38 to 60 ps at FF and 72 to
+# 180 ps at SS, which on afe2576 took 150 to 266 ps of setup from SRAM write
+# data and port paths that needed 10 to 35 ps of hold. Only the narrowest
+# cell of the kit's list is freed, about 16 ps at FF and 28 ps at SS, so
+# that a path gets close to the delay that it needs.
+set hold_cell [lindex [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
+}}} $::env(HOLD_CELLS)] 0]
+utl::info FLW 324 "hold repair with $hold_cell alone"
 set_wire_rc {*}$::kit_hold_wire_rc
 estimate_parasitics -placement
-unset_dont_use $::env(HOLD_CELLS)
+unset_dont_use $hold_cell
 repair_timing_helper -hold
-set_dont_use $::env(HOLD_CELLS)
+set_dont_use $hold_cell
 set_wire_rc {*}$::kit_setup_wire_rc
 
 # Port buffers that repair resized are legalized with the rest
