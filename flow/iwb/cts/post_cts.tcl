@@ -594,6 +594,228 @@ delay_chain $sram_root_output sram_clk_delay $sram_root_x $sram_root_y {
         - [mean_pin_arrival $::sram_pin_names $::balance_corner]}
 }
 
+# ----------------------------------------------------------------------------
+# Macro taps
+# ----------------------------------------------------------------------------
+
+# The SRAM branch leaves the register tree near its root and shares only
+# the first 50 ps (FF) of clock path with the registers that write the
+# macros, so the 5% derates act on about 200 ps of each side. With the
+# macros' 50 ps hold time, the metadata macros' write data then needed
+# 35 ps of hold delay at FF, whose cells took up to 266 ps of setup at SS.
+# A leaf whose macros are written mostly (tap_share) by registers below one
+# clock buffer well down the tree (tap_depth of their mean depth) is driven
+# from that buffer's net instead, through a buffer beside it, and its macro
+# pins are set tap_lead_ps before those registers' mean. The deepest buffer
+# from which the macros can still make the lead is tried first, judged by
+# the leaf's present delay to its macro pins; where they arrive too late,
+# that delay is measured again and the next buffer up is tried.
+set ::tap_share 0.75
+set ::tap_depth 0.6
+set ::tap_lead_ps 25.0
+set ::tap_slack_ps 8.0
+set ::tap_buffer_ps 20.0
+
+# Clock arrival in ps at a pin object, as pin_arrival
+proc object_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set arrival [dict values [::clock_arrival::at_vertex $vertex rise]]
+  expr {1e12 * [dict get [lindex $arrival 0] $corner]}
+}
+
+proc mean_object_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [object_arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Clock pins of the standard-cell registers that launch into macros, by name
+proc launch_clock_pins {macros} {
+  set pins [dict create]
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction==input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $start]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach clock_pin [get_pins -of_objects $start -filter "is_clock==1"] {
+          dict set pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock buffers above a clock pin, nearest first
+proc clock_buffers_above {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+    set net [$input getNet]
+  }
+  return $buffers
+}
+
+set tap_count 0
+dict for {leaf pins} $sram_leaves {
+  set macros [lsort -unique [lmap name $pins {file dirname $name}]]
+  set launch [launch_clock_pins $macros]
+  set register_count [dict size $launch]
+  if {$register_count == 0} {
+    continue
+  }
+
+  # Buffers above tap_share of the launching registers, deepest first
+  set counts [dict create]
+  set heights [dict create]
+  set above [dict create]
+  set depth 0
+  dict for {name clock_pin} $launch {
+    set buffers [clock_buffers_above $clock_pin]
+    dict set above $name $buffers
+    set height [llength $buffers]
+    incr depth $height
+    foreach buffer $buffers {
+      dict incr counts $buffer
+      dict set heights $buffer $height
+      incr height -1
+    }
+  }
+  set depth [expr {double($depth) / $register_count}]
+  set candidates {}
+  dict for {buffer count} $counts {
+    set height [dict get $heights $buffer]
+    if {$count >= $::tap_share * $register_count && $height >= $::tap_depth * $depth} {
+      lappend candidates [list $height $buffer]
+    }
+  }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+
+  # The leaf moves with its trim buffers
+  set leaf_inst [$block findInst $leaf]
+  set head $leaf_inst
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sram_clk_trim_* [[$driver getInst] getName]]} {
+      break
+    }
+    set head [$driver getInst]
+  }
+  set leaf_input [$head findITerm A]
+  set branch_net [$leaf_input getNet]
+  set before [mean_pin_arrival $pins $::balance_corner]
+  set leaf_delay [expr {$before - [pin_arrival [$head getName]/A $::balance_corner] + $::tap_buffer_ps}]
+  set ::tap_macro_pins $pins
+  set tapped ""
+  set tries 0
+  foreach candidate $candidates {
+    lassign $candidate height tap
+    if {[catch {pin_arrival [$tap getName]/Y $::balance_corner} tap_arrival]} {
+      continue
+    }
+    set ::tap_registers {}
+    dict for {name buffers} $above {
+      if {$tap in $buffers} {
+        lappend ::tap_registers [dict get $launch $name]
+      }
+    }
+    set registers [mean_object_arrival $::tap_registers $::balance_corner]
+    set limit [expr {$registers - $::tap_lead_ps + $::tap_slack_ps}]
+    if {$tap_arrival + $leaf_delay > $limit} {
+      continue
+    }
+    set tap_name sram_clk_tap_$tap_count
+    incr tap_count
+    incr tries
+    set tap_box [$tap getBBox]
+    $leaf_input disconnect
+    add_clock_buffer $tap_name [ord::dbu_to_microns [$tap_box xMin]] [ord::dbu_to_microns [$tap_box yMin]] \
+      [list $leaf_input]
+    set tap_buffer [$block findInst $tap_name]
+    [$tap_buffer findITerm A] connect [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    set macro_mean [mean_pin_arrival $pins $::balance_corner]
+    set registers [mean_object_arrival $::tap_registers $::balance_corner]
+    if {$macro_mean <= $registers - $::tap_lead_ps + $::tap_slack_ps} {
+      set tapped $tap
+      break
+    }
+    set leaf_delay [expr {$macro_mean - [pin_arrival [$tap getName]/Y $::balance_corner]}]
+    utl::info FLW 326 [format "macro tap: leaf %s on %s, macro pins %.1f ps against %.1f ps of %d registers, given up" \
+      $leaf [$tap getName] $macro_mean $registers [llength $::tap_registers]]
+    set tap_net [[$tap_buffer findITerm Y] getNet]
+    $leaf_input disconnect
+    $leaf_input connect $branch_net
+    odb::dbInst_destroy $tap_buffer
+    odb::dbNet_destroy $tap_net
+    estimate_parasitics -placement
+  }
+  if {$tapped eq ""} {
+    utl::info FLW 325 [format "macro tap: leaf %s stays on the SRAM branch (%d launching registers, %d buffers tried)" \
+      $leaf $register_count $tries]
+    continue
+  }
+
+  # The chain's first buffer adds 15 to 25 ps, so a smaller gap is left
+  set ::tap_gap_command {
+    expr {[mean_object_arrival $::tap_registers $::balance_corner] - $::tap_lead_ps
+          - [mean_pin_arrival $::tap_macro_pins $::balance_corner]}
+  }
+  if {[uplevel #0 $::tap_gap_command] >= 12.0} {
+    set leaf_box [$leaf_inst getBBox]
+    delay_chain [$tap_buffer findITerm Y] ${tap_name}_delay \
+      [ord::dbu_to_microns [$leaf_box xMin]] [ord::dbu_to_microns [$leaf_box yMin]] $::tap_gap_command
+  }
+  utl::info FLW 325 [format "macro tap: leaf %s on %s, %d levels down of %.1f, %d of %d launching registers below it at %.1f ps; macro pins %.1f ps, were %.1f ps" \
+    $leaf [$tapped getName] $height $depth [llength $::tap_registers] $register_count \
+    [mean_object_arrival $::tap_registers $::balance_corner] [mean_pin_arrival $pins $::balance_corner] $before]
+}
+
+# Branch buffers left without a load by the taps
+set removed_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sram_clk(buf|_delay|_trim)_} [$inst getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} {
+      continue
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+    incr removed_buffers
+    set found 1
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 327 "macro taps: $tap_count tried, $removed_buffers SRAM branch buffers left without a load removed"
+
 # cfg_clk registers exchange data with core_clk registers in every cycle of
 # cfg_clk, so its small tree is delayed at its root buffer until its mean
 # arrival meets that of core_clk.
