@@ -654,7 +654,9 @@ proc launch_clock_pins {macros} {
   return $pins
 }
 
-# Clock buffers above a clock pin, nearest first
+# Clock buffers of the ungated tree above a clock pin, nearest first. The
+# buffers below a clock gate carry its gated clock and are left out: a
+# macro leaf hung there would be clocked only when that gate is enabled.
 proc clock_buffers_above {pin} {
   set buffers {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -668,7 +670,10 @@ proc clock_buffers_above {pin} {
     if {$input eq "NULL"} {
       break
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set buffers {}
+    } elseif {[string match BUF* $master]} {
       lappend buffers $inst
     }
     set net [$input getNet]
@@ -882,7 +887,7 @@ estimate_parasitics -placement
 # leaves macro clock pins out of its 60 ps bar at the typical corner).
 source [file join [file dirname [info script]] macro_clocks.tcl]
 if {[check_macro_clocks [lindex $::env(CORNERS) 0] 60.0 ICGx8DC_ASAP7_75t_L] > 0} {
-  utl::error FLW 335 "macro clock pins fail their gate, branch or transition check (FLW-330 to FLW-333)"
+  utl::error FLW 335 "macro clock pins fail their gate, branch or transition check (FLW-330 to FLW-333, FLW-336)"
 }
 
 # ----------------------------------------------------------------------------
