@@ -11,6 +11,14 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+b30f26d    global rt.   +32.9      0         +9.0 FF   0         --    --          route_b30f26d.rst
+b30f26d    clock tree   +2.1       0         +8.7 FF   --        --    --          route_b30f26d.rst
+71e6bc5    global rt.   +34.7      0         +7.0 FF   0         --    --          route_b30f26d.rst
+71e6bc5    clock tree   +4.9       0         +7.8 FF   --        --    --          route_b30f26d.rst
+a66a9c6    global rt.   +29.2      0         +9.4 FF   0         --    --          route_b30f26d.rst
+a66a9c6    clock tree   +0.4       0         +6.9 FF   --        --    --          route_b30f26d.rst
+62f907c    global rt.   +34.6      0         +8.4 FF   0         --    --          route_b30f26d.rst
+62f907c    clock tree   +2.9       0         +8.7 FF   --        --    --          route_b30f26d.rst
 0309db2    global rt.   +33.0      0         +10.0 FF  0         --    --          balance_trial_0309db2.rst
 0309db2    clock tree   -2.8       -10.2     +9.6 FF   --        --    --          balance_trial_0309db2.rst
 afe2576    routed       +27.3      0         +4.9 FF   --        0     8,723       route_afe2576.rst
@@ -132,3 +140,11 @@ the route margin of 0 (FLW-0321). The build of 27063d4 ran from synthesis,
 and b44bc9d shares its placement. The placement without the port hold
 cells ran once, in a trial before 4176d73 with the same placement inputs,
 and 4176d73 and c4b4ab0 share it.
+
+The tree-stage and global-route rows of 62f907c, a66a9c6, 71e6bc5 and
+b30f26d come from the flow's own reports (FLW-0320 with the 30 ps margin,
+FLW-0321 with the route margin of 0), each in a copy of the build of
+afe2576 taken after its placement, ``make cts`` and ``make global_route``
+at 4 threads. The four commits differ only in the tree stage's hooks:
+trial rounds of the clock balance (62f907c, b30f26d) and macro taps
+(71e6bc5, b30f26d), all with hold repair by ``HB1xp67`` after the tree.
