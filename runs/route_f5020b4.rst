@@ -6,8 +6,9 @@ Status: not taken. Main's flow stays that of afe2576, whose figures the
 README and signoff/pending keep. The commits of the changes (62f907c to
 f5020b4) reach main's history by a merge that keeps main's files. The
 first routed run, b30f26d, failed equivalence on two data macros
-(section 4); the second, f5020b4, was stopped in its ECO stage's
-incremental route (section 5), so neither has a passing sign-off.
+(section 4); the second, f5020b4, passes equivalence and setup and hold
+but fails sign-off's slew check on one clock buffer input that a tap
+drives over a long wire (section 5), so neither has a passing sign-off.
 
 1. Cause
 ========
@@ -179,9 +180,12 @@ Global route        13.3 min    no overflow, setup +42.4 ps with the route
                                 margin, hold +0.9 ps FF; 1,062 hold buffers;
                                 core_clk skew 65.3 ps SS, 59.2 ps FF
 Detailed route      56.0 min    0 violations (14 threads)
-Timing ECO          stopped     hold -23.6 ps FF before, -10.9 ps after 330
-                                Vt swaps; 61 buffers added and 1,027 nets sent
-                                to the incremental route, which was stopped
+Timing ECO          25.3 min    hold -23.6 ps FF before, -10.9 ps after 330
+                                Vt swaps, +4.9 ps after 61 buffers and an
+                                incremental route of 1,027 nets (0
+                                violations); setup +37.9 ps; one slew miss
+Final and GDS       7.1 min     core_clk skew 51.9 ps SS, 41.4 ps FF (flow's
+                                clock report)
 ==================  ==========  ===============================================
 
 With the ingress gate's net out of reach, the taps of f5020b4 hung all
@@ -209,9 +213,42 @@ after them once the tap's wire is routed::
   [INFO FLW-0332] setup worst 37.9 ps, hold worst -23.6 ps, 2 slew and 0 capacitance violations
   [INFO FLW-0352] after Vt swaps: setup worst 37.9 ps, hold worst -10.9 ps, 1 slew and 0 capacitance violations
   [INFO FLW-0334] cells: 61 new, 0 resized, 0 moved, 0 removed; 1027 nets to route again
+  [INFO FLW-0335] detailed routing: 0 violations
+  [INFO FLW-0330] after fast: setup worst 237.4 ps, total 0.0 ps; hold worst 4.9 ps, total 0.0 ps
+  [INFO FLW-0331] after: 1 slew and 0 capacitance violations
 
-The incremental route was stopped before it ended, so the run has no
-final database, sign-off or measurement.
+The ECO stage's buffer repair and incremental route ran here for the
+first time on this block and closed hold. The slew miss is the input of
+a tapped leaf::
+
+  sram_clkbuf_0_5/A                     320.00  336.69  -16.69 (VIOLATED)
+
+Its tap buffer sits at ``clock_balance_2`` and drives the leaf over a long
+wire, which ``repair_clock_nets``, run before the taps, never split; the
+stage's incremental route also took 183 clock nets without their
+non-default rule.
+
+``signoff run signoff/iwb.toml -j 13`` on the final database, without
+``--record``, gave SIGNOFF FAIL with 27 checks passed, equivalence,
+gate-level simulation, slack, clocks, DRC, LVS, power and IR drop among
+them. It failed on that pin, and on the record check only because the run
+was not recorded in runs/signoff.csv::
+
+  PASS  equiv        6 of 6 items passed, 130 s
+  FAIL  electrical   7 of 13 items passed, 162 s
+          fail slew/func/SS: 1 pins over; worst sram_clkbuf_0_5/A 0.3367 ns (at most 0.32)
+  PASS  slack        39 of 39 items passed, 165 s
+  FAIL  record       16 of 17 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+  SIGNOFF FAIL iwb (not signed off): 27 passed; failed: electrical, record; ...
+
+Its figures: setup +37.9 ps at SS, hold +4.93 ps at FF, 85.17 mW on the
+workload (84.80 on afe2576), cell area 8,714.4 um2, wire length
+702,260 um. The routed core_clk skew is 51.9 ps at SS and 41.4 ps at FF (``make
+measure-clocks`` on its results; runs/stage_margins/f5020b4_clock_tree.txt).
+Splitting the taps' long wires, or placing each tap buffer near its leaf,
+is the fix that a next run takes; ``make measure`` was not run on this
+database.
 
 6. What the runs show and what is left
 ======================================
@@ -229,10 +266,10 @@ final database, sign-off or measurement.
   ``u_slots/ring_head``, whose tree the macros do not share and which now
   also lose the taps' lead of 17 to 25 ps.
 * The routed core_clk skew of b30f26d is 47.9 ps at SS, within the 50 ps
-  goal; f5020b4, with three more leaves tapped far from their leaves, had
-  65.3 ps at its global route.
+  goal; f5020b4, with three more leaves tapped far from their tap buffers, had
+  65.3 ps at its global route and 51.9 ps routed.
 * A tap must be judged on routed clock wires: the leaves tapped from
-  ``clock_balance_2`` made the hold miss of f5020b4. Taps limited to
+  ``clock_balance_2`` made the hold miss and the slew miss of f5020b4. Taps limited to
   leaves whose tap buffer lies within a short distance of the leaf, or a
   check of the tapped leaves' arrival after the global route, are the
   next steps, together with the AW channel's registers at the mean.
@@ -240,8 +277,9 @@ final database, sign-off or measurement.
 7. Not run or not checked
 =========================
 
-* No sign-off passed on either run; neither was measured with ``make
-  measure``, and neither gave power, IR drop or views.
+* No sign-off passed on either run. Neither was measured with ``make
+  measure`` beyond the losses and clock trees above, and neither gave a
+  recorded power, IR drop or views.
 * The probes of section 1 and the arrivals of the taps were read with the
   placement estimate; the routed arrival of each tapped leaf was not
   listed.

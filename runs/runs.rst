@@ -11,7 +11,7 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
-f5020b4    ECO          stopped    --        -10.9 FF  --        --    --          route_f5020b4.rst
+f5020b4    routed       +37.9      0         +4.9 FF   --        0     --          route_f5020b4.rst
 f5020b4    global rt.   +42.4      0         +0.9 FF   0         --    --          route_f5020b4.rst
 f5020b4    clock tree   +1.9       0         +8.7 FF   --        --    --          route_f5020b4.rst
 b30f26d    routed       +49.3      0         +5.0 FF   --        0     --          route_f5020b4.rst
@@ -151,6 +151,6 @@ FLW-0321 with the route margin of 0), each in a copy of the build of
 afe2576 taken after its placement, ``make cts`` and ``make global_route``
 at 4 threads; f5020b4 ran them at 8 threads in the build of b30f26d. The
 routed row of b30f26d is the ECO stage's extraction (FLW-0352); its
-sign-off failed equivalence (route_f5020b4.rst, section 4). The ECO row of
-f5020b4 is the hold after its Vt swaps, before the incremental route that
-was stopped.
+sign-off failed equivalence (route_f5020b4.rst, section 4). The routed row of
+f5020b4 is likewise the ECO stage's extraction after its buffer repair;
+its sign-off failed on one slew (route_f5020b4.rst, section 5).
