@@ -144,9 +144,14 @@ if {$in_flow} {
 # 4.9 ps times the square root of the gate's register count (16 registers:
 # 67 ps, 577 registers: 165 ps). A gate in front of a macro clock pin drives
 # that pin alone, with no tree: its clock pin is early by the gate's own
-# delay into the pin, 34 ps at the slow corner.
+# delay into the pin, 34 ps at the slow corner. The tree stage clocks every
+# macro pin macro_clock_lead ps before the registers that write the macro
+# (flow/iwb/cts/post_cts.tcl, macro taps), so that the macros' 50 ps hold
+# time on their inputs is met without hold cells; the macro gate's output
+# carries that lead, and its clock pin the lead and the gate's delay.
 # The stage margin measurement (flow/iwb/reports/endpoint_slack.tcl) sets
 # ::stage_slack and reads this file as sign-off does, apart from this model.
+set macro_clock_lead 25.0
 if {$in_flow || [info exists ::stage_slack]} {
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set clock_pin [get_pins [get_full_name $gate]/CLK]
@@ -156,11 +161,12 @@ if {$in_flow || [info exists ::stage_slack]} {
     } else {
       set loads [get_pins -of_objects [get_nets -of_objects $gated_pin] -filter "direction == input"]
       if {[llength $loads] == 1 && [string match fake* [get_property [get_cells -of_objects $loads] ref_name]]} {
-        set_clock_latency -34.0 $clock_pin
+        set_clock_latency [expr {-(34.0 + $macro_clock_lead)}] $clock_pin
+        set_clock_latency [expr {-$macro_clock_lead}] $gated_pin
       } else {
         set_clock_latency [expr {-(47.0 + 4.9 * sqrt([llength $loads]))}] $clock_pin
+        set_clock_latency 0 $gated_pin
       }
-      set_clock_latency 0 $gated_pin
     }
   }
 }

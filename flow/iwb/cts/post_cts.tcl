@@ -148,6 +148,7 @@ foreach entry $::sram_clock_pins {
 # which moves that clock's mean.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+set ::macro_clock_lead $macro_clock_lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -388,7 +389,13 @@ foreach clock {core_clk cfg_clk} {
 # that lies at least trial_gap_ps before the latest register, measures, and
 # takes the buffer out again where it made that node later than the latest
 # register by more than trial_over_ps. A node that lost its buffer is not
-# tried again, and its children are tried in its place.
+# tried again, and its children are tried in its place. The rounds go on
+# until the registers lie within trial_skew_ps: port budgets sit on the
+# registers' mean arrival, so a register that is early against the mean
+# loses that much setup on its port paths. On the run that stopped at the
+# 40 ps of the rounds above, the AW channel registers behind m_axi_awready
+# were 37 ps before the mean and lost up to 125 ps of setup from placement
+# to the tree.
 proc remove_clock_buffer {name} {
   set block [ord::get_db_block]
   set buffer [$block findInst $name]
@@ -457,12 +464,13 @@ proc trial_round {clock corner target rejected_name} {
 
 set ::trial_gap_ps 12.0
 set ::trial_over_ps 4.0
+set ::trial_skew_ps 24.0
 set ::trial_removed 0
 foreach clock {core_clk cfg_clk} {
   lassign [clock_spread $clock $::balance_corner] low target
   set high $target
   set ::trial_rejected [dict create]
-  for {set round 1} {$round <= 8 && $high - $low > $::balance_skew_ps} {incr round} {
+  for {set round 1} {$round <= 12 && $high - $low > $::trial_skew_ps} {incr round} {
     lassign [trial_round $clock $::balance_corner $target ::trial_rejected] kept removed
     incr ::trial_removed $removed
     lassign [clock_spread $clock $::balance_corner] low high
@@ -588,9 +596,11 @@ if {$hang ne $register_root} {
 utl::info FLW 314 [format "SRAM clock branch on %s, %.1f ps later than the registers on %s" \
   [$hang getName] $late [$register_root getName]]
 
-# The SRAMs are clocked with the registers' mean arrival at the slow corner
+# The SRAMs are clocked macro_clock_lead (constraints/func.sdc) before the
+# registers' mean arrival at the slow corner; the taps below move each leaf
+# to that lead against its own macros' launching registers.
 delay_chain $sram_root_output sram_clk_delay $sram_root_x $sram_root_y {
-  expr {[mean_clock_arrival core_clk $::balance_corner]
+  expr {[mean_clock_arrival core_clk $::balance_corner] - $::macro_clock_lead
         - [mean_pin_arrival $::sram_pin_names $::balance_corner]}
 }
 
@@ -612,7 +622,7 @@ delay_chain $sram_root_output sram_clk_delay $sram_root_x $sram_root_y {
 # that delay is measured again and the next buffer up is tried.
 set ::tap_share 0.75
 set ::tap_depth 0.6
-set ::tap_lead_ps 25.0
+set ::tap_lead_ps $::macro_clock_lead
 set ::tap_slack_ps 8.0
 set ::tap_buffer_ps 20.0
 
@@ -681,6 +691,56 @@ proc clock_buffers_above {pin} {
   return $buffers
 }
 
+# A tap lies up to 200 um from its leaf. One buffer beside the tap would
+# drive that whole wire: on run f5020b4 a tap buffer drove 150 um to its
+# leaf, whose input saw 337 ps of transition at sign-off against 320 ps.
+# The wire from the tap to the leaf is therefore split, as the tree's other
+# clock nets are (repair_clock_nets above), into tap_wire_um pieces, each
+# driven by a clock buffer on the straight line between tap and leaf.
+set ::tap_wire_um 60.0
+
+proc tap_pieces {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $::tap_wire_um)))}
+}
+
+# Places the tap buffer at from and its repeaters towards to, the last of
+# them driving load; returns the instance names, tap buffer first, and
+# leaves the tap buffer's input unconnected
+proc add_tap_chain {name from to load} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set pieces [tap_pieces $from $to]
+  set names {}
+  set input $load
+  for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+    set fraction [expr {double($piece) / $pieces}]
+    set input [lindex [add_clock_buffer ${name}_wire_$piece \
+      [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}] [list $input]] 2]
+    set names [linsert $names 0 ${name}_wire_$piece]
+  }
+  add_clock_buffer $name $x1 $y1 [list $input]
+  linsert $names 0 $name
+}
+
+proc remove_tap_chain {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc inst_origin {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+}
+
 set tap_count 0
 dict for {leaf pins} $sram_leaves {
   set macros [lsort -unique [lmap name $pins {file dirname $name}]]
@@ -746,17 +806,17 @@ dict for {leaf pins} $sram_leaves {
     }
     set registers [mean_object_arrival $::tap_registers $::balance_corner]
     set limit [expr {$registers - $::tap_lead_ps + $::tap_slack_ps}]
-    if {$tap_arrival + $leaf_delay > $limit} {
+    set pieces [tap_pieces [inst_origin $tap] [inst_origin $head]]
+    if {$tap_arrival + $leaf_delay + ($pieces - 1) * $::tap_buffer_ps > $limit} {
       continue
     }
     set tap_name sram_clk_tap_$tap_count
     incr tap_count
     incr tries
-    set tap_box [$tap getBBox]
     $leaf_input disconnect
-    add_clock_buffer $tap_name [ord::dbu_to_microns [$tap_box xMin]] [ord::dbu_to_microns [$tap_box yMin]] \
-      [list $leaf_input]
+    set chain [add_tap_chain $tap_name [inst_origin $tap] [inst_origin $head] $leaf_input]
     set tap_buffer [$block findInst $tap_name]
+    set leaf_driver [$block findInst [lindex $chain end]]
     [$tap_buffer findITerm A] connect [[$tap findITerm Y] getNet]
     estimate_parasitics -placement
     set macro_mean [mean_pin_arrival $pins $::balance_corner]
@@ -765,14 +825,13 @@ dict for {leaf pins} $sram_leaves {
       set tapped $tap
       break
     }
-    set leaf_delay [expr {$macro_mean - [pin_arrival [$tap getName]/Y $::balance_corner]}]
+    set leaf_delay [expr {$macro_mean - [pin_arrival [$tap getName]/Y $::balance_corner]
+                          - ($pieces - 1) * $::tap_buffer_ps}]
     utl::info FLW 326 [format "macro tap: leaf %s on %s, macro pins %.1f ps against %.1f ps of %d registers, given up" \
       $leaf [$tap getName] $macro_mean $registers [llength $::tap_registers]]
-    set tap_net [[$tap_buffer findITerm Y] getNet]
     $leaf_input disconnect
+    remove_tap_chain $chain
     $leaf_input connect $branch_net
-    odb::dbInst_destroy $tap_buffer
-    odb::dbNet_destroy $tap_net
     estimate_parasitics -placement
   }
   if {$tapped eq ""} {
@@ -788,7 +847,7 @@ dict for {leaf pins} $sram_leaves {
   }
   if {[uplevel #0 $::tap_gap_command] >= 12.0} {
     set leaf_box [$leaf_inst getBBox]
-    delay_chain [$tap_buffer findITerm Y] ${tap_name}_delay \
+    delay_chain [$leaf_driver findITerm Y] ${tap_name}_delay \
       [ord::dbu_to_microns [$leaf_box xMin]] [ord::dbu_to_microns [$leaf_box yMin]] $::tap_gap_command
   }
   utl::info FLW 325 [format "macro tap: leaf %s on %s, %d levels down of %.1f, %d of %d launching registers below it at %.1f ps; macro pins %.1f ps, were %.1f ps" \
