@@ -389,7 +389,12 @@ foreach clock {core_clk cfg_clk} {
 # that lies at least trial_gap_ps before the latest register, measures, and
 # takes the buffer out again where it made that node later than the latest
 # register by more than trial_over_ps. A node that lost its buffer is not
-# tried again, and its children are tried in its place. The rounds go on
+# tried again, and its children are tried in its place. A register that
+# shares its clock net with tree buffers is a node with no node below it
+# to take the delay; it gets a buffer of its own once it is at least
+# trial_register_gap_ps early, about one buffer's delay in front of a
+# single clock pin. On the placement of a5d42fb one such register stayed
+# 92 ps before the latest and held the spread there. The rounds go on
 # until the registers lie within trial_skew_ps: port budgets sit on the
 # registers' mean arrival, so a register that is early against the mean
 # loses that much setup on its port paths. On the run that stopped at the
@@ -429,7 +434,8 @@ proc trial_round {clock corner target rejected_name} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue name]
     set gap [expr {$target - [dict get $nodes $name latest]}]
-    if {$gap >= $::trial_gap_ps && [tree_node $name] && ![dict exists $rejected $name]} {
+    if {$gap >= $::trial_gap_ps && ![dict exists $rejected $name]
+        && ([tree_node $name] || $gap >= $::trial_register_gap_ps)} {
       set buffer clock_balance_$::balance_buffers
       delay_node $name 1
       lappend tried [list $name $buffer [dict get $nodes $name latest]]
@@ -465,6 +471,7 @@ proc trial_round {clock corner target rejected_name} {
 set ::trial_gap_ps 12.0
 set ::trial_over_ps 4.0
 set ::trial_skew_ps 24.0
+set ::trial_register_gap_ps 24.0
 set ::trial_removed 0
 foreach clock {core_clk cfg_clk} {
   lassign [clock_spread $clock $::balance_corner] low target
