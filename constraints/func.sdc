@@ -32,12 +32,12 @@ set_clock_uncertainty -setup [expr {35 + $stage_margin + $tree_estimate}] [all_c
 # mean register arrival, and at the fast corner the tree adds to a port
 # path's hold need the derates on the whole insertion delay (10% of about
 # 260 ps) and the capturing register's lateness against the mean (up to
-# half the register spread). On a5d42fb's tree that was up to 49 ps on the
+# half the register spread). On 703ce01's tree that was up to 51 ps on the
 # AW channel registers behind m_axi_awready, whose hold cells then came in
 # after the tree and cost up to 48 ps of setup there. Placement's hold
 # repair of the port paths (flow/iwb/place/post_resize.tcl) therefore sees
-# minimum port delays of -40 ps instead of 0.
-set port_min_delay [expr {$in_flow && ![info exists ::clock_tree_built] ? -40 : 0}]
+# minimum port delays of -55 ps instead of 0.
+set port_min_delay [expr {$in_flow && ![info exists ::clock_tree_built] ? -55 : 0}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # The two clocks reach their ports through separate routes from the divider,
