@@ -394,9 +394,10 @@ foreach clock {core_clk cfg_clk} {
 # to take the delay; it gets a buffer of its own once it is at least
 # trial_register_gap_ps early, about one buffer's delay in front of a
 # single clock pin. On the placement of a5d42fb one such register stayed
-# 92 ps before the latest and held the spread there. Each round aims at the
-# latest register as it then stands, which the kept buffers move up by a
-# few picoseconds. The rounds go on
+# 92 ps before the latest and held the spread there. Every round aims at
+# the latest register before the first: aimed at the latest of each round,
+# the rounds of de77ff0 moved it up by 4 ps a round and kept 800 buffers
+# in seven rounds for no less spread. The rounds go on
 # until the registers lie within trial_skew_ps: port budgets sit on the
 # registers' mean arrival, so a register that is early against the mean
 # loses that much setup on its port paths. On the run that stopped at the
@@ -476,10 +477,11 @@ set ::trial_skew_ps 24.0
 set ::trial_register_gap_ps 24.0
 set ::trial_removed 0
 foreach clock {core_clk cfg_clk} {
-  lassign [clock_spread $clock $::balance_corner] low high
+  lassign [clock_spread $clock $::balance_corner] low target
+  set high $target
   set ::trial_rejected [dict create]
   for {set round 1} {$round <= 12 && $high - $low > $::trial_skew_ps} {incr round} {
-    lassign [trial_round $clock $::balance_corner $high ::trial_rejected] kept removed
+    lassign [trial_round $clock $::balance_corner $target ::trial_rejected] kept removed
     incr ::trial_removed $removed
     lassign [clock_spread $clock $::balance_corner] low high
     utl::info FLW 323 [format "%s trial round %d: %d buffers kept, %d taken out; registers %.1f to %.1f ps" \
