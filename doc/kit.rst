@@ -148,10 +148,10 @@ The flow takes each list as follows.
 * ``HOLD_CELLS`` fall under the sub-unit drive rule. The hold repairs of
   the block free them for their own run and set them don't-use again.
   Hold repair takes one cell for all of its work, the freed cell of the
-  best delay per area at the fastest corner. With the whole list free, at
-  placement and in the ECO stage, that is ``HB4xp67`` (about 40 ps at FF
-  into one register input and 72 to 180 ps at SS, against 17, 25 and
-  33 ps at FF for ``HB1xp67`` to ``HB3xp67``). The clock tree stage frees
+  best delay per area at the fastest corner. With the whole list free, in
+  the ECO stage, that is ``HB4xp67`` (about 40 ps at FF into one register
+  input and 72 to 180 ps at SS, against 17, 25 and 33 ps at FF for
+  ``HB1xp67`` to ``HB3xp67``). Placement and the clock tree stage free
   only the narrowest cell of the list, ``HB1xp67``, so that a path that
   needs a few picoseconds at FF does not lose 100 ps of setup at SS. The
   global route's repair, with the list don't-use, takes ``BUFx2`` in
