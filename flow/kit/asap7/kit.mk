@@ -80,7 +80,7 @@ PLACE_SETUP_MARGIN = 60
 CTS_SETUP_MARGIN   = 30
 ROUTE_SETUP_MARGIN = 0
 
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # Design-rule repair before routing aims 20% inside the slew and
 # capacitance limits: routed slews came out up to 3% over the limit where
