@@ -37,7 +37,7 @@ set_clock_uncertainty -setup [expr {35 + $stage_margin + $tree_estimate}] [all_c
 # after the tree and cost up to 48 ps of setup there. Placement's hold
 # repair of the port paths (flow/iwb/place/post_resize.tcl) therefore sees
 # minimum port delays of -40 ps instead of 0.
-set port_min_delay [expr {$in_flow && ![info exists ::clock_tree_built] ? -40 : 0}]
+set port_min_delay [expr {$in_flow && ![info exists ::clock_tree_built] ? -55 : 0}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # The two clocks reach their ports through separate routes from the divider,
