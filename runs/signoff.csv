@@ -2,15 +2,16 @@ name,figure,value
 iwb,bench_beats_per_kcycle,1000
 iwb,bench_cycles,12203
 iwb,bench_hit_latency_cycles,7
-iwb,cell_area_um2,8704.14
+iwb,cell_area_um2,8842.45
 iwb,core_area_um2,74982.7
 iwb,die_area_um2,76187.4
 iwb,excepted_endpoints,12
 iwb,exceptions,10
-iwb,hold_slack_ns,0.004984
+iwb,hold_slack_ns,0.005988
 iwb,max_delays_ns,3.528
 iwb,period_ns,1.176
-iwb,setup_slack_ns,0.049017
+iwb,power_mw,85.7718
+iwb,setup_slack_ns,0.039847
 iwb,synth_cells,53349
 iwb,timed_endpoints,46647
-iwb,wire_length_um,700976
+iwb,wire_length_um,708001

@@ -26,6 +26,28 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_extracted
 
+# Nets that the detailed route left with violations
+# The router can end with a few violations in its last stubborn-tiles
+# iteration (two M2 spacing misses of one net beside the notch on
+# 521b158). Those nets lose their wires and are routed again from their
+# guides, with the repair's nets.
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 339 "no detailed route violation report $drc_report"
+}
+set channel [open $drc_report]
+foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  if {[lsearch -exact $drc_nets $name] < 0} {
+    lappend drc_nets $name
+  }
+}
+close $channel
+utl::info FLW 337 "[llength $drc_nets] nets with detailed route violations: [lrange $drc_nets 0 9]"
+
 # Repair needed
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -37,7 +59,7 @@ utl::info FLW 332 [format "setup worst %.1f ps, hold worst %.1f ps, %d slew and 
   $setup_worst $hold_worst $slew_misses $capacitance_misses]
 
 if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin
-    && $slew_misses == 0 && $capacitance_misses == 0} {
+    && $slew_misses == 0 && $capacitance_misses == 0 && [llength $drc_nets] == 0} {
   utl::info FLW 333 "no repair needed, the routed database passes through"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -69,7 +91,7 @@ set capacitance_vt [sta::max_capacitance_violation_count]
 utl::info FLW 352 [format "after Vt swaps: setup worst %.1f ps, hold worst %.1f ps, %d slew and %d capacitance violations" \
   $setup_vt $hold_vt $slew_vt $capacitance_vt]
 if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_margin)
-    && $slew_vt == 0 && $capacitance_vt == 0} {
+    && $slew_vt == 0 && $capacitance_vt == 0 && [llength $drc_nets] == 0} {
   utl::info FLW 353 "Vt swaps closed the routed database, which passes on without routing"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -217,6 +239,12 @@ foreach net [$block getNets] {
 }
 
 set edited_nets $changed_nets
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
 
 # Neighbours of each changed cell
 # A cell placed or resized beside a routed pin can take that pin's access
