@@ -352,7 +352,7 @@ macro-clocks: $(MEASURE_DEPENDS)
 	@mkdir -p $(MACRO_CLOCKS)
 	@rm -f $(MACRO_CLOCKS)/macro_clocks.txt
 	@OUT=$(MACRO_CLOCKS)/macro_clocks.txt $(MACRO_CLOCKS_SESSION) > $(MACRO_CLOCKS)/macro_clocks.log 2>&1; status=$$?; \
-	grep -E "FLW-033[0-46]" $(MACRO_CLOCKS)/macro_clocks.log; \
+	grep -E "FLW-033[0-4]" $(MACRO_CLOCKS)/macro_clocks.log; \
 	if [ ! -s $(MACRO_CLOCKS)/macro_clocks.txt ]; then \
 	  echo "macro clocks: no report, exit status $$status"; tail -n 3 $(MACRO_CLOCKS)/macro_clocks.log; exit 1; fi; \
 	cat $(MACRO_CLOCKS)/macro_clocks.txt; \

@@ -334,15 +334,10 @@ clock arrival. Its hold check at FF sets the capture register's late
 arrival against the reference register's early one, with no reconvergence
 credit, so a port path needs the derates' spread of the whole insertion
 delay and the capture register's offset from the mean: 39 to 57 ps behind
-the ingress ports on the tree of a40407c, up to 51 ps behind
-``m_axi_awready`` on the tree of 703ce01. Until the tree is built, the
-flow's constraints therefore set the minimum input and output delays to
--55 ps instead of 0, so that placement's hold repair inserts the cells that
-these paths will need and placement times their setup with them. Hold
-repair covers it one cell at a time with a single cell type, ``HB1xp67`` at
-placement and after the tree and ``BUFx2`` at the global route; on the
-global route of 27063d4, with ``HB4xp67`` after the tree, that made 1,377
-cells on 630 ports, two to four on most.
+the ingress ports on the tree of a40407c. Hold repair covers it one cell at
+a time with a single cell type, ``HB4xp67`` at placement and after the tree
+and ``BUFx2`` at the global route; on the global route of 27063d4 that made
+1,377 cells on 630 ports, two to four on most.
 
 A trial that sizes each port's delay at the clock tree stage (a delay cell
 in place of the port buffer where all its loads need delay, the smallest

@@ -723,9 +723,7 @@ clock          tree buffers                TritonCTS's ``clkbuf_*`` and ``delayb
 \              balance buffers             ``clock_balance_*`` (post_cts.tcl)
 \              long clock net buffers      ``wire*`` and ``max_length*`` of
                                            ``repair_clock_nets`` (post_cts.tcl)
-\              SRAM branch                 ``sram_clkbuf_*``, ``sram_clk_delay_*``,
-                                           ``sram_clk_trim_*`` and the macro taps
-                                           ``sram_clk_tap_*``
+\              SRAM branch                 ``sram_clkbuf_*``, ``sram_clk_delay_*``
 \              cfg_clk delay               ``cfg_clk_delay_*``
 \              macro clock gates           a clock gate whose gated clock reaches a macro
                                            clock pin
