@@ -11,6 +11,13 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+521b158    routed       +39.8      0         +6.0 FF   --        2     8,842       route_521b158.rst
+1722dbe    global rt.   +27.1      0         +9.6 FF   0         --    --          route_521b158.rst
+1722dbe    clock tree   +1.4       0         +8.2 FF   --        --    --          route_521b158.rst
+521b158    global rt.   +36.1      0         +10.0 FF  0         --    --          route_521b158.rst
+521b158    clock tree   +4.0       0         +8.7 FF   --        --    --          route_521b158.rst
+703ce01    global rt.   +27.6      0         +8.9 FF   0         --    --          route_521b158.rst
+703ce01    clock tree   +3.7       0         +9.0 FF   --        --    --          route_521b158.rst
 f5020b4    routed       +37.9      0         +4.9 FF   --        0     --          route_f5020b4.rst
 f5020b4    global rt.   +42.4      0         +0.9 FF   0         --    --          route_f5020b4.rst
 f5020b4    clock tree   +1.9       0         +8.7 FF   --        --    --          route_f5020b4.rst
