@@ -472,9 +472,9 @@ proc trial_round {clock corner target rejected_name} {
 }
 
 set ::trial_gap_ps 12.0
-set ::trial_over_ps 4.0
+set ::trial_over_ps 8.0
 set ::trial_skew_ps 24.0
-set ::trial_register_gap_ps 24.0
+set ::trial_register_gap_ps 16.0
 set ::trial_removed 0
 foreach clock {core_clk cfg_clk} {
   lassign [clock_spread $clock $::balance_corner] low target
