@@ -49,8 +49,8 @@ unbuffered wire.
   that placement's hold repair inserts the port paths' hold cells and
   placement times their setup with them. Placement's hold repair frees
   ``HB1xp67`` alone (flow/iwb/place/post_resize.tcl), as the tree stage
-  does; with the whole list, the repair of b359ada took ``HB4xp67`` and
-  put 155 ps on the paths from ``m_axi_awready``.
+  does; with the whole list, the repair of b359ada put 155 ps of hold
+  cells on the paths from ``m_axi_awready``.
 * Trial rounds (flow/iwb/cts/post_cts.tcl) go on to a register spread of
   24 ps, in up to 12 rounds, and a register that shares its clock net
   with tree buffers gets a buffer of its own once it is 24 ps early.
@@ -86,9 +86,9 @@ a5d42fb   macro lead before the tree, SRAM        stopped: a register that share
 de77ff0   703ce01, minimum port delays of -40 ps  stopped: with each round aimed at the latest
           before the tree, trial rounds aimed at  register as it then stood, the latest moved
           the latest of each round                4 ps a round, 800 buffers in seven rounds;
-                                                  1,568 HB4xp67 at placement
+                                                  1,568 hold cells at placement
 b359ada   de77ff0 with -55 ps                     stopped with de77ff0; placement put 155 ps of
-                                                  HB4xp67 on the paths from m_axi_awready
+                                                  hold cells on the paths from m_axi_awready
 521b158   703ce01, -55 ps, HB1xp67 alone at       placement to tree 77.0 ps, 79 over 60 ps; tree
           placement                               to global route 29.2 ps, none over 30 ps; skew
                                                   41.6 ps SS at the tree, 61.2 ps at the global
@@ -107,9 +107,9 @@ apart, of which 16.6 ps is the register's offset before the mean and the
 rest the derates; on ``u_slots/iss_seq[15]`` the launching register and
 the issue gate's registers share 73 ps of the tree, and the capture
 register sits 29 ps before the launching one. The trial rounds ended at
-418.1 to 449.5 ps: the remaining early leaves were 18 to 21 ps behind,
-where a buffer in front of a leaf overshoots by more than 4 ps and a
-register's own buffer needs 24 ps.
+418.1 to 449.5 ps: the earliest leaves were up to 21 ps before the
+rounds' target of 439.4 ps, where a buffer in front of a leaf overshoots
+by more than 4 ps and a register's own buffer needs 24 ps.
 
 A trial on the placement of 521b158 (1722dbe, tree stage and global
 route only, at 3 threads during the detailed route of 521b158) kept a
