@@ -85,7 +85,7 @@ a5d42fb   macro lead before the tree, SRAM        stopped: a register that share
                                                   placement, tree and global route
 de77ff0   703ce01, minimum port delays of -40 ps  stopped: with each round aimed at the latest
           before the tree, trial rounds aimed at  register as it then stood, the latest moved
-          the latest of each round                4 ps a round, 800 buffers in seven rounds;
+          the latest of each round                4 ps a round, 673 buffers kept in seven rounds;
                                                   1,568 hold cells at placement
 b359ada   de77ff0 with -55 ps                     stopped with de77ff0; placement put 155 ps of
                                                   hold cells on the paths from m_axi_awready
