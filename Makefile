@@ -179,7 +179,8 @@ cts: place
 # Routing, fill, final report and GDS
 # ----------------------------------------------------------------------------
 
-GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl \
+  flow/iwb/route/notch_tracks.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/iwb/route/pre_final_report.tcl \
   flow/iwb/route/final_report.tcl flow/iwb/reports/clock_report.tcl
 
@@ -352,7 +353,7 @@ macro-clocks: $(MEASURE_DEPENDS)
 	@mkdir -p $(MACRO_CLOCKS)
 	@rm -f $(MACRO_CLOCKS)/macro_clocks.txt
 	@OUT=$(MACRO_CLOCKS)/macro_clocks.txt $(MACRO_CLOCKS_SESSION) > $(MACRO_CLOCKS)/macro_clocks.log 2>&1; status=$$?; \
-	grep -E "FLW-033[0-4]" $(MACRO_CLOCKS)/macro_clocks.log; \
+	grep -E "FLW-033[0-46]" $(MACRO_CLOCKS)/macro_clocks.log; \
 	if [ ! -s $(MACRO_CLOCKS)/macro_clocks.txt ]; then \
 	  echo "macro clocks: no report, exit status $$status"; tail -n 3 $(MACRO_CLOCKS)/macro_clocks.log; exit 1; fi; \
 	cat $(MACRO_CLOCKS)/macro_clocks.txt; \

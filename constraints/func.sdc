@@ -27,6 +27,17 @@ set stage_margin [expr {$in_flow ? $::env(STAGE_SETUP_MARGIN) : 0}]
 set tree_estimate [expr {$in_flow && ![info exists ::clock_tree_built] ? 40 : 0}]
 
 set_clock_uncertainty -setup [expr {35 + $stage_margin + $tree_estimate}] [all_clocks]
+
+# In the flow only, until the tree is built: port budgets count from the
+# mean register arrival, and at the fast corner the tree adds to a port
+# path's hold need the derates on the whole insertion delay (10% of about
+# 260 ps) and the capturing register's lateness against the mean (up to
+# half the register spread). On 703ce01's tree that was up to 51 ps on the
+# AW channel registers behind m_axi_awready, whose hold cells then came in
+# after the tree and cost up to 48 ps of setup there. Placement's hold
+# repair of the port paths (flow/iwb/place/post_resize.tcl) therefore sees
+# minimum port delays of -55 ps instead of 0.
+set port_min_delay [expr {$in_flow && ![info exists ::clock_tree_built] ? -55 : 0}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # The two clocks reach their ports through separate routes from the divider,
@@ -84,46 +95,46 @@ set cfg_edge  [at_mean_arrival cfg_clk]
 # Ingress
 set ingress_inputs [get_ports -filter "direction == input" ing_*]
 set_input_delay  {*}$core_edge -max 530 $ingress_inputs
-set_input_delay  {*}$core_edge -min 0   $ingress_inputs
+set_input_delay  {*}$core_edge -min $port_min_delay $ingress_inputs
 set_output_delay {*}$core_edge -max 530 [get_ports ing_ready]
-set_output_delay {*}$core_edge -min 0   [get_ports ing_ready]
+set_output_delay {*}$core_edge -min $port_min_delay [get_ports ing_ready]
 
 # IOMMU translation and invalidation links
 set iommu_inputs  [get_ports -filter "direction == input" iommu_*]
 set iommu_outputs [get_ports -filter "direction == output" iommu_*]
 set_input_delay  {*}$core_edge -max 590 $iommu_inputs
-set_input_delay  {*}$core_edge -min 0   $iommu_inputs
+set_input_delay  {*}$core_edge -min $port_min_delay $iommu_inputs
 set_output_delay {*}$core_edge -max 590 $iommu_outputs
-set_output_delay {*}$core_edge -min 0   $iommu_outputs
+set_output_delay {*}$core_edge -min $port_min_delay $iommu_outputs
 
 # AXI4 write egress
 set axi_inputs  [get_ports -filter "direction == input" m_axi_*]
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
 set_input_delay  {*}$core_edge -max 640 $axi_inputs
-set_input_delay  {*}$core_edge -min 0   $axi_inputs
+set_input_delay  {*}$core_edge -min $port_min_delay $axi_inputs
 set_output_delay {*}$core_edge -max 640 $axi_outputs
-set_output_delay {*}$core_edge -min 0   $axi_outputs
+set_output_delay {*}$core_edge -min $port_min_delay $axi_outputs
 
 # AXI4-Lite control on cfg_clk
 set control_inputs  [get_ports -filter "direction == input" s_axil_*]
 set control_outputs [get_ports -filter "direction == output" s_axil_*]
 set_input_delay  {*}$cfg_edge -max 940 $control_inputs
-set_input_delay  {*}$cfg_edge -min 0   $control_inputs
+set_input_delay  {*}$cfg_edge -min $port_min_delay $control_inputs
 set_output_delay {*}$cfg_edge -max 940 $control_outputs
-set_output_delay {*}$cfg_edge -min 0   $control_outputs
+set_output_delay {*}$cfg_edge -min $port_min_delay $control_outputs
 
 # Scan chains 0 to 14 are core_clk registers, chain 15 cfg_clk registers.
 # Their ports are held to 40% of the core_clk period, as in shift mode.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay  {*}$core_edge -max 470 $core_scan_inputs
-set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
+set_input_delay  {*}$core_edge -min $port_min_delay $core_scan_inputs
 set_output_delay {*}$core_edge -max 470 $core_scan_outputs
-set_output_delay {*}$core_edge -min 0   $core_scan_outputs
+set_output_delay {*}$core_edge -min $port_min_delay $core_scan_outputs
 set_input_delay  {*}$cfg_edge  -max 470 [get_ports {scan_in[15]}]
-set_input_delay  {*}$cfg_edge  -min 0   [get_ports {scan_in[15]}]
+set_input_delay  {*}$cfg_edge  -min $port_min_delay [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_edge  -max 470 [get_ports {scan_out[15]}]
-set_output_delay {*}$cfg_edge  -min 0   [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_edge  -min $port_min_delay [get_ports {scan_out[15]}]
 
 # In the flow only: scan enable and test mode change long before a test
 # clock edge, so they get the whole core_clk cycle to reach every flop.
@@ -144,9 +155,14 @@ if {$in_flow} {
 # 4.9 ps times the square root of the gate's register count (16 registers:
 # 67 ps, 577 registers: 165 ps). A gate in front of a macro clock pin drives
 # that pin alone, with no tree: its clock pin is early by the gate's own
-# delay into the pin, 34 ps at the slow corner.
+# delay into the pin, 34 ps at the slow corner. The tree stage clocks every
+# macro pin macro_clock_lead ps before the registers that write the macro
+# (flow/iwb/cts/post_cts.tcl, macro taps), so that the macros' 50 ps hold
+# time on their inputs is met without hold cells; the macro gate's output
+# carries that lead, and its clock pin the lead and the gate's delay.
 # The stage margin measurement (flow/iwb/reports/endpoint_slack.tcl) sets
 # ::stage_slack and reads this file as sign-off does, apart from this model.
+set macro_clock_lead 25.0
 if {$in_flow || [info exists ::stage_slack]} {
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set clock_pin [get_pins [get_full_name $gate]/CLK]
@@ -156,11 +172,12 @@ if {$in_flow || [info exists ::stage_slack]} {
     } else {
       set loads [get_pins -of_objects [get_nets -of_objects $gated_pin] -filter "direction == input"]
       if {[llength $loads] == 1 && [string match fake* [get_property [get_cells -of_objects $loads] ref_name]]} {
-        set_clock_latency -34.0 $clock_pin
+        set_clock_latency [expr {-(34.0 + $macro_clock_lead)}] $clock_pin
+        set_clock_latency [expr {-$macro_clock_lead}] $gated_pin
       } else {
         set_clock_latency [expr {-(47.0 + 4.9 * sqrt([llength $loads]))}] $clock_pin
+        set_clock_latency 0 $gated_pin
       }
-      set_clock_latency 0 $gated_pin
     }
   }
 }

@@ -84,6 +84,22 @@ at the notch. A placement blockage over the notch keeps out the buffers that
 timing repair adds during global placement: without it, 17 to 32 of them were
 left in the notch, outside the rows, in earlier runs.
 
+The notch is an obstruction on every layer. A track that runs along a
+notch edge closer to it than a via's reach can carry a wire but no via: on
+the last M3 track before the notch's west edge, 27 nm from it, the M2
+enclosure of VIA23 reaches 14 nm towards the edge and leaves 13 nm, where
+M2 needs 18 nm. The global router counts such a track as the capacity of the
+gcell column that the edge cuts (48 nm of a 570 nm column) and can give it a
+net's vertical run, for which the detailed router then has no legal via.
+Before global routing, ``flow/iwb/route/notch_tracks.tcl`` puts an
+obstruction on every such track of the signal layers, from one spacing past
+the nearest kept track's wire to the notch. A track is blocked when it lies
+closer to the edge than the largest half extent of a via's metal across the
+edge plus that metal's spacing, over the vias with a shape on its layer
+(44 nm on M3, 55 nm on M5, 67 nm on M7 along the west edge, 47 nm on M4
+along the south edge): one track on each of M3, M5 and M7 along the west
+edge and one M4 track along the south edge.
+
 
 =======
 Regions
@@ -334,10 +350,15 @@ clock arrival. Its hold check at FF sets the capture register's late
 arrival against the reference register's early one, with no reconvergence
 credit, so a port path needs the derates' spread of the whole insertion
 delay and the capture register's offset from the mean: 39 to 57 ps behind
-the ingress ports on the tree of a40407c. Hold repair covers it one cell at
-a time with a single cell type, ``HB4xp67`` at placement and after the tree
-and ``BUFx2`` at the global route; on the global route of 27063d4 that made
-1,377 cells on 630 ports, two to four on most.
+the ingress ports on the tree of a40407c, up to 51 ps behind
+``m_axi_awready`` on the tree of 703ce01. Until the tree is built, the
+flow's constraints therefore set the minimum input and output delays to
+-55 ps instead of 0, so that placement's hold repair inserts the cells that
+these paths will need and placement times their setup with them. Hold
+repair covers it one cell at a time with a single cell type, ``HB1xp67`` at
+placement and after the tree and ``BUFx2`` at the global route; on the
+global route of 27063d4, with ``HB4xp67`` after the tree, that made 1,377
+cells on 630 ports, two to four on most.
 
 A trial that sizes each port's delay at the clock tree stage (a delay cell
 in place of the port buffer where all its loads need delay, the smallest

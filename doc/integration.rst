@@ -15,7 +15,7 @@ project's own scripts measure the specification's targets that the
 ``signoff`` command does not measure.
 
 Every figure below names the run that made it. The block handed off is the
-SIGNOFF PASS run of afe2576 (runs/route_afe2576.rst), which is not signed
+SIGNOFF PASS run of 879c267 (runs/route_879c267.rst), which is not signed
 off: the capacitance share of the RC correlation and the stage margins stay
 listed as misses. Its layout, clock,
 power, IR-drop and scan figures come from that run's ``make signoff``, and
@@ -122,19 +122,19 @@ their uncertainty. The divider belongs next to the two pins, which are
 The block's clock trees start at the pins, and its port budgets count from
 each tree's mean arrival at the registers. The insertion delays of the
 routed run are listed below (runs/measure/clock_tree.txt, ``make
-measure`` on run afe2576). The timing models carry the same trees in
+measure`` on run 879c267). The timing models carry the same trees in
 their clock arcs.
 
 ==========  ======  ==========  ==========  ==========  =========
 Clock       Corner  Sinks       Mean (ps)   Min (ps)    Max (ps)
 ==========  ======  ==========  ==========  ==========  =========
-core_clk    SS      9,899       431.5       395.8       465.6
-core_clk    FF      9,899       261.7       241.5       285.6
-cfg_clk     SS      74          426.4       415.6       447.3
-cfg_clk     FF      74          263.9       255.8       279.8
+core_clk    SS      9,899       440.0       415.2       461.2
+core_clk    FF      9,899       268.0       254.0       286.8
+cfg_clk     SS      74          427.3       417.1       446.3
+cfg_clk     FF      74          264.5       256.8       279.0
 ==========  ======  ==========  ==========  ==========  =========
 
-The two trees' means lie within 5.0 ps (SS) and 2.1 ps (FF) of each other,
+The two trees' means lie within 12.7 ps (SS) and 3.6 ps (FF) of each other,
 so the top balances both pins to the same arrival.
 
 Resets
@@ -201,9 +201,9 @@ pins run at 100 MHz in phase and the shift period is 10 ns.
 Power and IR drop
 =======================
 
-The block draws 84.8 mW at TT on the bench's workload (sign-off of the
-routed run of afe2576, ``signoff run signoff/iwb.toml --record``,
-runs/route_afe2576.rst). Sign-off's static analysis takes the supplies as
+The block draws 85.8 mW at TT on the bench's workload (sign-off of the
+routed run of 879c267, ``signoff run signoff/iwb.toml --record``,
+runs/route_879c267.rst). Sign-off's static analysis takes the supplies as
 ideal at the M9 pin shapes, with the specification's macro power of 2.5 mW
 for each data macro and 1 mW for each other macro. The share of the
 specification's 2.5% limit that the block uses is listed below.
@@ -211,8 +211,8 @@ specification's 2.5% limit that the block uses is listed below.
 =====  ==========  ===========  ====================
 Rail   Block drop  Share        Left to the top grid
 =====  ==========  ===========  ====================
-VDD    0.92%       37% of 2.5%  1.58%
-VSS    0.89%       36% of 2.5%  1.61%
+VDD    0.95%       38% of 2.5%  1.55%
+VSS    0.88%       35% of 2.5%  1.62%
 =====  ==========  ===========  ====================
 
 The drops of the block and of the top's grid add at the cells, so the top's
@@ -232,8 +232,8 @@ The block is full scan with 16 chains. In shift mode ``scan_en`` and
 ``test_mode`` are high, both resets are held high, and both clocks run at
 100 MHz in phase. ``test_mode`` opens every clock gate and takes the resets
 from the pins. Each chain holds the flops of one clock domain, as listed
-below (runs/scan_flush_afe2576.txt, flush of the final netlist of the
-routed run of afe2576).
+below (runs/scan_flush_879c267.txt, flush of the final netlist of the
+routed run of 879c267).
 
 =========  =====================  ========  ===========  ==================
 Chain      Ports                  Clock     Flops        Output
@@ -365,7 +365,7 @@ on that arc and on nothing that the unchanged model passes
 (runs/views/model_check_negative.txt).
 
 The results are summarized below from runs/views/model_check.txt (``make
-views-check`` on the views of run afe2576). Each figure is the largest over
+views-check`` on the views of run 879c267). Each figure is the largest over
 the compared arcs of one model, in ps. The two diff columns give the
 model's value less the block's, as a magnitude. The three OCV columns give
 the block's figure with the SDC's derates less its figure without them.
@@ -378,22 +378,22 @@ Mode    Corner  Arcs  Inputs  Outputs  OCV     OCV     OCV     Late   Late
                                                                early  early,
                                                                       derated
 ======  ======  ====  ======  =======  ======  ======  ======  =====  =======
-func    SS      88    0.0     0.3      59.0    38.9    40.4    29.8   109.1
-func    FF      88    0.0     0.3      34.6    24.0    24.9    18.1   66.9
-shift   SS      60    0.0     0.3      59.0    38.9    39.0    25.7   97.9
-shift   FF      60    0.0     0.3      34.6    24.0    23.7    13.2   58.7
+func    SS      88    0.0     0.3      54.2    38.3    37.9    26.9   101.4
+func    FF      88    0.0     0.3      31.9    23.8    23.4    15.6   61.6
+shift   SS      56    0.0     0.3      54.1    38.3    37.4    25.4   95.0
+shift   FF      56    0.0     0.3      31.9    23.8    22.8    12.9   56.3
 ======  ======  ====  ======  =======  ======  ======  ======  =====  =======
 
-Every one of the 296 compared arcs lies within the limit. Each port's
+Every one of the 288 compared arcs lies within the limit. Each port's
 buffer stands at its pin (doc/floorplan.rst, section Port buffers), so the
 clock-to-output of every checked output matches within 0.3 ps.
 
 The OCV columns are what the top adds to the models' setup and hold arcs to
-time the block's inside as its own sign-off does: up to 59.0 ps on setup
-and 38.9 ps on hold (both ``s_axil_araddr[2]``) at SS, and 34.6 and
-24.0 ps at FF. The report gives the figure of each checked port. For hold
+time the block's inside as its own sign-off does: up to 54.2 ps on setup
+and 38.3 ps on hold (both ``s_axil_araddr[2]``) at SS, and 31.9 and
+23.8 ps at FF. The report gives the figure of each checked port. For hold
 on paths from the block's outputs the top takes the earliest arrival from
-the report's early rows, which lie up to 109.1 ps (SS) and 66.9 ps (FF)
+the report's early rows, which lie up to 101.4 ps (SS) and 61.6 ps (FF)
 before the derated latest one.
 
 LEF abstract
@@ -427,7 +427,8 @@ The views have the following limits, which the integrator must allow for.
   afe2576 with ``constraints/shift.sdc``: 198 arcs of the form ``u_icg CLK
   GCLK constant SE=1``). The shift models therefore have no arcs at ports
   whose first or last flop lies behind a clock gate, among the checked
-  ports ``scan_in[0]`` and ``scan_out[0]`` (runs/views/model_check.txt).
+  ports ``scan_in[0]``, ``scan_in[2]`` and ``scan_out[0]`` on run 879c267
+  (runs/views/model_check.txt).
   The functional data ports have no shift arcs either, because ``scan_en``
   selects every flop's scan input.
 
@@ -723,7 +724,9 @@ clock          tree buffers                TritonCTS's ``clkbuf_*`` and ``delayb
 \              balance buffers             ``clock_balance_*`` (post_cts.tcl)
 \              long clock net buffers      ``wire*`` and ``max_length*`` of
                                            ``repair_clock_nets`` (post_cts.tcl)
-\              SRAM branch                 ``sram_clkbuf_*``, ``sram_clk_delay_*``
+\              SRAM branch                 ``sram_clkbuf_*``, ``sram_clk_delay_*``,
+                                           ``sram_clk_trim_*`` and the macro taps
+                                           ``sram_clk_tap_*``
 \              cfg_clk delay               ``cfg_clk_delay_*``
 \              macro clock gates           a clock gate whose gated clock reaches a macro
                                            clock pin

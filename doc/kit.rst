@@ -145,14 +145,17 @@ The flow takes each list as follows.
   clock branch and the delay chains of the clock tree stage.
 * ``CLOCK_DELAY_CELL`` is the ``BUFx4`` of the clock tree list, which the
   clock tree stage's balance pass puts in front of a clock input.
-* ``HOLD_CELLS`` fall under the sub-unit drive rule. The clock tree stage
-  frees them for its port delays, which choose among them by the need of
-  each input port, and for its hold repair, and sets them don't-use
-  again. Hold repair takes one cell for all of its work, the one of the
-  best delay per area at the fastest corner, ``HB4xp67`` (about 40 ps at FF
-  into one register input, against 17, 25 and 33 ps for ``HB1xp67`` to
-  ``HB3xp67``); the global route's repair, with the list don't-use, takes
-  ``BUFx2`` in RVT.
+* ``HOLD_CELLS`` fall under the sub-unit drive rule. The hold repairs of
+  the block free them for their own run and set them don't-use again.
+  Hold repair takes one cell for all of its work, the freed cell of the
+  best delay per area at the fastest corner. With the whole list free, in
+  the ECO stage, that is ``HB4xp67`` (about 40 ps at FF into one register
+  input and 72 to 180 ps at SS, against 17, 25 and 33 ps at FF for
+  ``HB1xp67`` to ``HB3xp67``). Placement and the clock tree stage free
+  only the narrowest cell of the list, ``HB1xp67``, so that a path that
+  needs a few picoseconds at FF does not lose 100 ps of setup at SS. The
+  global route's repair, with the list don't-use, takes ``BUFx2`` in
+  RVT.
 * ``TIEHI_CELL_AND_PORT`` and ``TIELO_CELL_AND_PORT`` take the first and the
   second tie cell.
 

@@ -1038,7 +1038,14 @@ Port budgets count from the mean clock arrival at the registers, so the
 insertion delay cancels on port paths. What remains is the spread of the
 port registers' arrivals about the mean, which sign-off bounds. The port
 registers are therefore placed by their pins on balanced branches. Macro
-clock pins join the register tree after it is built.
+clock pins join the register tree after it is built. Each macro clock leaf
+is driven from the deepest buffer of the ungated tree that lies above most
+of the registers writing its macros and from which the macros can be
+clocked 25 ps ahead of those registers, so that the shared clock path
+takes the on-chip variation out of the macros' 50 ps hold check. Leaves
+without such a buffer stay on a branch from the tree's root, which clocks
+them 25 ps before the registers' mean arrival. Until the tree is built,
+the flow's constraints give each macro clock pin the same 25 ps lead.
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps, and 55 ps and 28 ps
 on paths between the two clocks. Hold also closes at the fast corner. The

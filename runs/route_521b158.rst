@@ -2,14 +2,14 @@
 Run 521b158: port hold and macro lead before the tree, split tap wires
 ##########################################################################
 
-Status: not taken. Main's flow stays that of afe2576, whose SIGNOFF PASS
-database is the one handed off. Run 521b158 meets the 50 ps skew goal
-(46.5 ps at SS routed) and loses less than the listed run 330d073 at the
-largest endpoint of both stage pairs and in the count after the tree, but
-its detailed route left two M2 spacing violations that ``signoff run``
-fails on (section 4), and the ECO that routes such nets again did not
-finish in this run (section 5). The commits reach main's history by
-merges that keep main's files.
+Status: taken, with the notch tracks of run 879c267, which is handed off
+(runs/route_879c267.rst). Run 521b158 meets the 50 ps skew goal (46.5 ps
+at SS routed) and loses less than the listed run 330d073 at the largest
+endpoint of both stage pairs and in the count after the tree, but its
+detailed route left two M2 spacing violations beside the notch that
+``signoff run`` fails on (section 4), and the ECO that routes such nets
+again did not finish in this run (section 5). Run 879c267 keeps its
+placement and tree and routes again with the notch tracks blocked.
 
 1. Cause
 ========
@@ -142,8 +142,8 @@ Global route        19.2 min    no overflow, setup +36.1 ps with the route
                                 margin, hold +10.0 ps FF; 304 hold buffers;
                                 core_clk skew 61.2 ps SS, 49.9 ps FF
 Detailed route      81.3 min    2 violations left (12 threads), M2 spacing of
-                                ``net20014`` to a cell obstruction beside the
-                                notch
+                                ``net20014`` to the notch's obstruction
+                                (die outline)
 Timing ECO          about 25    hold +3.7 ps FF before, +6.0 ps after two Vt
                     min         swaps; setup +39.8 ps; no slew or capacitance
                                 miss; nothing routed again

@@ -11,6 +11,9 @@ apart.
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
 Commit     Stage        WNS (ps)   TNS (ps)  Hold      Overflow  DRC   Area (um2)  Record
 =========  ===========  =========  ========  ========  ========  ====  ==========  =============================
+879c267    routed       +39.6      0         +5.0 FF   --        0     8,842       route_879c267.rst
+879c267    global rt.   +36.1      0         +10.0 FF  0         --    --          route_879c267.rst
+f3f8bd1    det. route   stopped    --        --        --        4     --          route_879c267.rst
 521b158    routed       +39.8      0         +6.0 FF   --        2     8,842       route_521b158.rst
 1722dbe    global rt.   +27.1      0         +9.6 FF   0         --    --          route_521b158.rst
 1722dbe    clock tree   +1.4       0         +8.2 FF   --        --    --          route_521b158.rst

@@ -6,8 +6,30 @@
 # out of its clock-pin slew limit, so the flow holds them to its own:
 # every macro clock pin is driven by a clock gate of the macro gate cell,
 # that gate is driven by a leaf buffer of the SRAM clock branch
-# (sram_clkbuf_*), and the pin's transition at the given corner is within
-# the bar. Returns the number of pins that fail, after one line for each.
+# (sram_clkbuf_*) with no other clock gate above it, and the pin's
+# transition at the given corner is within the bar. Returns the number of pins that fail, after one line for each.
+
+# The first clock gate met on the way from a clock net up to its port, else
+# an empty string
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
 
 proc check_macro_clocks {corner bar_ps gate_master_name} {
   set block [ord::get_db_block]
@@ -42,6 +64,11 @@ proc check_macro_clocks {corner bar_ps gate_master_name} {
       set branch [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
       if {$branch eq "NULL" || ![string match sram_clkbuf_* [[$branch getInst] getName]]} {
         utl::warn FLW 332 "$name: gate [$gate getName] is not driven by the SRAM clock branch"
+        set failed 1
+      }
+      set upper [gate_above $clock_net]
+      if {$upper ne ""} {
+        utl::warn FLW 336 "$name: gate [$gate getName] is clocked through clock gate $upper"
         set failed 1
       }
       set vertex [lindex [$pin vertices] 0]

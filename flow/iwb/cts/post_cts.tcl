@@ -148,6 +148,7 @@ foreach entry $::sram_clock_pins {
 # which moves that clock's mean.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+set ::macro_clock_lead $macro_clock_lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -379,7 +380,118 @@ foreach clock {core_clk cfg_clk} {
       $clock $round $count [llength $delayed] $step $low $high $earliest $target]
   }
 }
-utl::info FLW 317 "$::balance_buffers clock buffers inserted for balance"
+
+# Trial rounds
+# The rounds above count buffers with one mean step, and a buffer's delay
+# differs from node to node: 54 ps in front of the upper branches, about
+# 20 ps in front of a leaf. When the mean step leaves the spread above the
+# stop, each round puts one buffer in front of the top node of every branch
+# that lies at least trial_gap_ps before the latest register, measures, and
+# takes the buffer out again where it made that node later than the latest
+# register by more than trial_over_ps. A node that lost its buffer is not
+# tried again, and its children are tried in its place. A register that
+# shares its clock net with tree buffers is a node with no node below it
+# to take the delay; it gets a buffer of its own once it is at least
+# trial_register_gap_ps early, about one buffer's delay in front of a
+# single clock pin. On the placement of a5d42fb one such register stayed
+# 92 ps before the latest and held the spread there. Every round aims at
+# the latest register before the first: aimed at the latest of each round,
+# the rounds of de77ff0 moved it up by 4 ps a round and kept 800 buffers
+# in seven rounds for no less spread. The rounds go on
+# until the registers lie within trial_skew_ps: port budgets sit on the
+# registers' mean arrival, so a register that is early against the mean
+# loses that much setup on its port paths. On the run that stopped at the
+# 40 ps of the rounds above, the AW channel registers behind m_axi_awready
+# were 37 ps before the mean and lost up to 125 ps of setup from placement
+# to the tree.
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [$buffer findITerm A]
+  set output_net [[$buffer findITerm Y] getNet]
+  set tree_net [$input getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $tree_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+proc trial_round {clock corner target rejected_name} {
+  upvar #0 $rejected_name rejected
+  set nodes [clock_nodes $clock $corner]
+  set tried {}
+  set queue {}
+  dict for {name node} $nodes {
+    if {[dict get $node parent] eq ""} {
+      lappend queue $name
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    set gap [expr {$target - [dict get $nodes $name latest]}]
+    if {$gap >= $::trial_gap_ps && ![dict exists $rejected $name]
+        && ([tree_node $name] || $gap >= $::trial_register_gap_ps)} {
+      set buffer clock_balance_$::balance_buffers
+      delay_node $name 1
+      lappend tried [list $name $buffer [dict get $nodes $name latest]]
+      continue
+    }
+    foreach child [dict get $nodes $name children] {
+      lappend queue $child
+    }
+  }
+  if {[llength $tried] == 0} {
+    return {0 0}
+  }
+  estimate_parasitics -placement
+  set after [clock_nodes $clock $corner]
+  set kept 0
+  set removed 0
+  foreach entry $tried {
+    lassign $entry name buffer before
+    if {[dict get $after $name latest] > $target + $::trial_over_ps} {
+      remove_clock_buffer $buffer
+      dict set rejected $name 1
+      incr removed
+    } else {
+      incr kept
+    }
+  }
+  if {$removed > 0} {
+    estimate_parasitics -placement
+  }
+  list $kept $removed
+}
+
+set ::trial_gap_ps 12.0
+set ::trial_over_ps 4.0
+set ::trial_skew_ps 24.0
+set ::trial_register_gap_ps 24.0
+set ::trial_removed 0
+foreach clock {core_clk cfg_clk} {
+  lassign [clock_spread $clock $::balance_corner] low target
+  set high $target
+  set ::trial_rejected [dict create]
+  for {set round 1} {$round <= 12 && $high - $low > $::trial_skew_ps} {incr round} {
+    lassign [trial_round $clock $::balance_corner $target ::trial_rejected] kept removed
+    incr ::trial_removed $removed
+    lassign [clock_spread $clock $::balance_corner] low high
+    utl::info FLW 323 [format "%s trial round %d: %d buffers kept, %d taken out; registers %.1f to %.1f ps" \
+      $clock $round $kept $removed $low $high]
+    if {$kept == 0 && $removed == 0} {
+      break
+    }
+  }
+}
+utl::info FLW 317 "[expr {$::balance_buffers - $::trial_removed}] clock buffers inserted for balance"
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -494,11 +606,289 @@ if {$hang ne $register_root} {
 utl::info FLW 314 [format "SRAM clock branch on %s, %.1f ps later than the registers on %s" \
   [$hang getName] $late [$register_root getName]]
 
-# The SRAMs are clocked with the registers' mean arrival at the slow corner
+# The SRAMs are clocked macro_clock_lead (constraints/func.sdc) before the
+# registers' mean arrival at the slow corner; the taps below move each leaf
+# to that lead against its own macros' launching registers.
 delay_chain $sram_root_output sram_clk_delay $sram_root_x $sram_root_y {
-  expr {[mean_clock_arrival core_clk $::balance_corner]
+  expr {[mean_clock_arrival core_clk $::balance_corner] - $::macro_clock_lead
         - [mean_pin_arrival $::sram_pin_names $::balance_corner]}
 }
+
+# ----------------------------------------------------------------------------
+# Macro taps
+# ----------------------------------------------------------------------------
+
+# The SRAM branch leaves the register tree near its root and shares only
+# the first 50 ps (FF) of clock path with the registers that write the
+# macros, so the 5% derates act on about 200 ps of each side. With the
+# macros' 50 ps hold time, the metadata macros' write data then needed
+# 35 ps of hold delay at FF, whose cells took up to 266 ps of setup at SS.
+# A leaf whose macros are written mostly (tap_share) by registers below one
+# clock buffer well down the tree (tap_depth of their mean depth) is driven
+# from that buffer's net instead, through a buffer beside it, and its macro
+# pins are set tap_lead_ps before those registers' mean. The deepest buffer
+# from which the macros can still make the lead is tried first, judged by
+# the leaf's present delay to its macro pins; where they arrive too late,
+# that delay is measured again and the next buffer up is tried.
+set ::tap_share 0.75
+set ::tap_depth 0.6
+set ::tap_lead_ps $::macro_clock_lead
+set ::tap_slack_ps 8.0
+set ::tap_buffer_ps 20.0
+
+# Clock arrival in ps at a pin object, as pin_arrival
+proc object_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set arrival [dict values [::clock_arrival::at_vertex $vertex rise]]
+  expr {1e12 * [dict get [lindex $arrival 0] $corner]}
+}
+
+proc mean_object_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [object_arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Clock pins of the standard-cell registers that launch into macros, by name
+proc launch_clock_pins {macros} {
+  set pins [dict create]
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction==input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $start]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach clock_pin [get_pins -of_objects $start -filter "is_clock==1"] {
+          dict set pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock buffers of the ungated tree above a clock pin, nearest first. The
+# buffers below a clock gate carry its gated clock and are left out: a
+# macro leaf hung there would be clocked only when that gate is enabled.
+proc clock_buffers_above {pin} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set buffers {}
+    } elseif {[string match BUF* $master]} {
+      lappend buffers $inst
+    }
+    set net [$input getNet]
+  }
+  return $buffers
+}
+
+# A tap lies up to 200 um from its leaf. One buffer beside the tap would
+# drive that whole wire: on run f5020b4 a tap buffer drove 150 um to its
+# leaf, whose input saw 337 ps of transition at sign-off against 320 ps.
+# The wire from the tap to the leaf is therefore split, as the tree's other
+# clock nets are (repair_clock_nets above), into tap_wire_um pieces, each
+# driven by a clock buffer on the straight line between tap and leaf.
+set ::tap_wire_um 60.0
+
+proc tap_pieces {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $::tap_wire_um)))}
+}
+
+# Places the tap buffer at from and its repeaters towards to, the last of
+# them driving load; returns the instance names, tap buffer first, and
+# leaves the tap buffer's input unconnected
+proc add_tap_chain {name from to load} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set pieces [tap_pieces $from $to]
+  set names {}
+  set input $load
+  for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+    set fraction [expr {double($piece) / $pieces}]
+    set input [lindex [add_clock_buffer ${name}_wire_$piece \
+      [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}] [list $input]] 2]
+    set names [linsert $names 0 ${name}_wire_$piece]
+  }
+  add_clock_buffer $name $x1 $y1 [list $input]
+  linsert $names 0 $name
+}
+
+proc remove_tap_chain {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc inst_origin {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+}
+
+set tap_count 0
+dict for {leaf pins} $sram_leaves {
+  set macros [lsort -unique [lmap name $pins {file dirname $name}]]
+  set launch [launch_clock_pins $macros]
+  set register_count [dict size $launch]
+  if {$register_count == 0} {
+    continue
+  }
+
+  # Buffers above tap_share of the launching registers, deepest first
+  set counts [dict create]
+  set heights [dict create]
+  set above [dict create]
+  set depth 0
+  dict for {name clock_pin} $launch {
+    set buffers [clock_buffers_above $clock_pin]
+    dict set above $name $buffers
+    set height [llength $buffers]
+    incr depth $height
+    foreach buffer $buffers {
+      dict incr counts $buffer
+      dict set heights $buffer $height
+      incr height -1
+    }
+  }
+  set depth [expr {double($depth) / $register_count}]
+  set candidates {}
+  dict for {buffer count} $counts {
+    set height [dict get $heights $buffer]
+    if {$count >= $::tap_share * $register_count && $height >= $::tap_depth * $depth} {
+      lappend candidates [list $height $buffer]
+    }
+  }
+  set candidates [lsort -integer -decreasing -index 0 $candidates]
+
+  # The leaf moves with its trim buffers
+  set leaf_inst [$block findInst $leaf]
+  set head $leaf_inst
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sram_clk_trim_* [[$driver getInst] getName]]} {
+      break
+    }
+    set head [$driver getInst]
+  }
+  set leaf_input [$head findITerm A]
+  set branch_net [$leaf_input getNet]
+  set before [mean_pin_arrival $pins $::balance_corner]
+  set leaf_delay [expr {$before - [pin_arrival [$head getName]/A $::balance_corner] + $::tap_buffer_ps}]
+  set ::tap_macro_pins $pins
+  set tapped ""
+  set tries 0
+  foreach candidate $candidates {
+    lassign $candidate height tap
+    if {[catch {pin_arrival [$tap getName]/Y $::balance_corner} tap_arrival]} {
+      continue
+    }
+    set ::tap_registers {}
+    dict for {name buffers} $above {
+      if {$tap in $buffers} {
+        lappend ::tap_registers [dict get $launch $name]
+      }
+    }
+    set registers [mean_object_arrival $::tap_registers $::balance_corner]
+    set limit [expr {$registers - $::tap_lead_ps + $::tap_slack_ps}]
+    set pieces [tap_pieces [inst_origin $tap] [inst_origin $head]]
+    if {$tap_arrival + $leaf_delay + ($pieces - 1) * $::tap_buffer_ps > $limit} {
+      continue
+    }
+    set tap_name sram_clk_tap_$tap_count
+    incr tap_count
+    incr tries
+    $leaf_input disconnect
+    set chain [add_tap_chain $tap_name [inst_origin $tap] [inst_origin $head] $leaf_input]
+    set tap_buffer [$block findInst $tap_name]
+    set leaf_driver [$block findInst [lindex $chain end]]
+    [$tap_buffer findITerm A] connect [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    set macro_mean [mean_pin_arrival $pins $::balance_corner]
+    set registers [mean_object_arrival $::tap_registers $::balance_corner]
+    if {$macro_mean <= $registers - $::tap_lead_ps + $::tap_slack_ps} {
+      set tapped $tap
+      break
+    }
+    set leaf_delay [expr {$macro_mean - [pin_arrival [$tap getName]/Y $::balance_corner]
+                          - ($pieces - 1) * $::tap_buffer_ps}]
+    utl::info FLW 326 [format "macro tap: leaf %s on %s, macro pins %.1f ps against %.1f ps of %d registers, given up" \
+      $leaf [$tap getName] $macro_mean $registers [llength $::tap_registers]]
+    $leaf_input disconnect
+    remove_tap_chain $chain
+    $leaf_input connect $branch_net
+    estimate_parasitics -placement
+  }
+  if {$tapped eq ""} {
+    utl::info FLW 325 [format "macro tap: leaf %s stays on the SRAM branch (%d launching registers, %d buffers tried)" \
+      $leaf $register_count $tries]
+    continue
+  }
+
+  # The chain's first buffer adds 15 to 25 ps, so a smaller gap is left
+  set ::tap_gap_command {
+    expr {[mean_object_arrival $::tap_registers $::balance_corner] - $::tap_lead_ps
+          - [mean_pin_arrival $::tap_macro_pins $::balance_corner]}
+  }
+  if {[uplevel #0 $::tap_gap_command] >= 12.0} {
+    set leaf_box [$leaf_inst getBBox]
+    delay_chain [$leaf_driver findITerm Y] ${tap_name}_delay \
+      [ord::dbu_to_microns [$leaf_box xMin]] [ord::dbu_to_microns [$leaf_box yMin]] $::tap_gap_command
+  }
+  utl::info FLW 325 [format "macro tap: leaf %s on %s, %d levels down of %.1f, %d of %d launching registers below it at %.1f ps; macro pins %.1f ps, were %.1f ps" \
+    $leaf [$tapped getName] $height $depth [llength $::tap_registers] $register_count \
+    [mean_object_arrival $::tap_registers $::balance_corner] [mean_pin_arrival $pins $::balance_corner] $before]
+}
+
+# Branch buffers left without a load by the taps
+set removed_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sram_clk(buf|_delay|_trim)_} [$inst getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} {
+      continue
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+    incr removed_buffers
+    set found 1
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 327 "macro taps: $tap_count tried, $removed_buffers SRAM branch buffers left without a load removed"
 
 # cfg_clk registers exchange data with core_clk registers in every cycle of
 # cfg_clk, so its small tree is delayed at its root buffer until its mean
@@ -522,12 +912,21 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # The delay cells are freed for hold repair alone, which takes the kit's
-# hold estimate of the wires
+# hold estimate of the wires. Repair inserts the freed cell of the best
+# delay per area, the largest: an HB4xp67 adds 38 to 60 ps at FF and 72 to
+# 180 ps at SS, which on afe2576 took 150 to 266 ps of setup from SRAM write
+# data and port paths that needed 10 to 35 ps of hold. Only the narrowest
+# cell of the kit's list is freed, about 16 ps at FF and 28 ps at SS, so
+# that a path gets close to the delay that it needs.
+set hold_cell [lindex [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
+}}} $::env(HOLD_CELLS)] 0]
+utl::info FLW 324 "hold repair with $hold_cell alone"
 set_wire_rc {*}$::kit_hold_wire_rc
 estimate_parasitics -placement
-unset_dont_use $::env(HOLD_CELLS)
+unset_dont_use $hold_cell
 repair_timing_helper -hold
-set_dont_use $::env(HOLD_CELLS)
+set_dont_use $hold_cell
 set_wire_rc {*}$::kit_setup_wire_rc
 
 # Port buffers that repair resized are legalized with the rest
@@ -557,7 +956,7 @@ estimate_parasitics -placement
 # leaves macro clock pins out of its 60 ps bar at the typical corner).
 source [file join [file dirname [info script]] macro_clocks.tcl]
 if {[check_macro_clocks [lindex $::env(CORNERS) 0] 60.0 ICGx8DC_ASAP7_75t_L] > 0} {
-  utl::error FLW 335 "macro clock pins fail their gate, branch or transition check (FLW-330 to FLW-333)"
+  utl::error FLW 335 "macro clock pins fail their gate, branch or transition check (FLW-330 to FLW-333, FLW-336)"
 }
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,28 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_extracted
 
+# Nets that the detailed route left with violations
+# The router can end with a few violations in its last stubborn-tiles
+# iteration (two M2 spacing misses of one net beside the notch on
+# 521b158). Those nets lose their wires and are routed again from their
+# guides, with the repair's nets.
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 347 "no detailed route violation report $drc_report"
+}
+set channel [open $drc_report]
+foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  if {[lsearch -exact $drc_nets $name] < 0} {
+    lappend drc_nets $name
+  }
+}
+close $channel
+utl::info FLW 348 "[llength $drc_nets] nets with detailed route violations: [lrange $drc_nets 0 9]"
+
 # Repair needed
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -37,7 +59,7 @@ utl::info FLW 332 [format "setup worst %.1f ps, hold worst %.1f ps, %d slew and 
   $setup_worst $hold_worst $slew_misses $capacitance_misses]
 
 if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin
-    && $slew_misses == 0 && $capacitance_misses == 0} {
+    && $slew_misses == 0 && $capacitance_misses == 0 && [llength $drc_nets] == 0} {
   utl::info FLW 333 "no repair needed, the routed database passes through"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -68,12 +90,21 @@ set slew_vt [sta::max_slew_violation_count]
 set capacitance_vt [sta::max_capacitance_violation_count]
 utl::info FLW 352 [format "after Vt swaps: setup worst %.1f ps, hold worst %.1f ps, %d slew and %d capacitance violations" \
   $setup_vt $hold_vt $slew_vt $capacitance_vt]
-if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_margin)
-    && $slew_vt == 0 && $capacitance_vt == 0} {
+set vt_closed [expr {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_margin)
+                     && $slew_vt == 0 && $capacitance_vt == 0}]
+if {$vt_closed && [llength $drc_nets] == 0} {
   utl::info FLW 353 "Vt swaps closed the routed database, which passes on without routing"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
+}
+
+# Where the swaps closed timing, only the nets with route violations are
+# routed again, with no cell changed: with the repair below, the ECO of
+# 521b158's database added two cells, stopped at DRT-1231 beside one of
+# them and then left 275 violations on the neighbours' nets.
+if {$vt_closed} {
+  utl::info FLW 346 "Vt swaps closed timing; only the [llength $drc_nets] nets with route violations are routed again"
 }
 
 # Swaps only
@@ -81,14 +112,14 @@ if {$hold_vt >= 0 && $setup_vt >= 0 && $setup_vt >= min($setup_worst, $setup_mar
 # with the misses that the swaps leave, for sign-off to judge. The buffer
 # repair below needs an incremental detailed route, which has stopped at
 # DRT-1231 or ended with violations on unchanged nets (runs/route_0ad1a33.rst).
-if {$::env(ECO_REPAIR) eq "vt"} {
+if {$::env(ECO_REPAIR) eq "vt" && !$vt_closed} {
   utl::warn FLW 354 [format "ECO_REPAIR=vt: the swapped database passes on with setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $setup_vt $hold_vt $slew_vt $capacitance_vt]
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
-if {$::env(ECO_REPAIR) ne "buffers"} {
+if {$::env(ECO_REPAIR) ni {buffers vt}} {
   utl::error FLW 355 "ECO_REPAIR is $::env(ECO_REPAIR), neither buffers nor vt"
 }
 
@@ -140,11 +171,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Slew and capacitance are repaired to 90% of their limits. The incremental
 # route changes the neighbours of unchanged nets: on the run of 0ad1a33 it
 # took u_inval/kill_domain[4]/D, a 180 um net, from 317.5 to 330.8 ps.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $::env(HOLD_CELLS)
+if {!$vt_closed} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use $::env(HOLD_CELLS)
+}
 
 # Legalization of new and resized cells
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -217,6 +250,12 @@ foreach net [$block getNets] {
 }
 
 set edited_nets $changed_nets
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
 
 # Neighbours of each changed cell
 # A cell placed or resized beside a routed pin can take that pin's access

@@ -24,11 +24,17 @@ set_false_path -hold -from $register_clocks -to $flops
 utl::info FLW 330 "hold repair at placement: paths between [llength $flops] registers left to the tree"
 
 # Hold is repaired on the kit's hold estimate, the Steiner length without
-# the detour factor of setup
+# the detour factor of setup. As after the tree, only the kit's narrowest
+# hold cell is freed: with the whole list, repair takes HB4xp67 on every
+# path, and with the port hold estimate of the SDC that put 155 ps of
+# setup on the paths from m_axi_awready for about 20 ps of hold at FF.
+set hold_cell [lindex [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
+}}} $::env(HOLD_CELLS)] 0]
 set_wire_rc {*}$::kit_hold_wire_rc
 estimate_parasitics -placement
-unset_dont_use $::env(HOLD_CELLS)
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $::env(PLACE_HOLD_SLACK_MARGIN) -verbose
-set_dont_use $::env(HOLD_CELLS)
+set_dont_use $hold_cell
 set_wire_rc {*}$::kit_setup_wire_rc
 estimate_parasitics -placement

@@ -16,7 +16,8 @@
 #                  cells), tree dummy loads (its clkload* cells), balance
 #                  buffers (clock_balance_*), long clock net buffers (the
 #                  wire* and max_length* cells of repair_clock_nets), SRAM
-#                  branch (sram_clkbuf_*, sram_clk_delay_*, sram_clk_trim_*), cfg_clk delay
+#                  branch (sram_clkbuf_*, sram_clk_delay_*, sram_clk_trim_*,
+#                  and the macro taps sram_clk_tap_*), cfg_clk delay
 #                  (cfg_clk_delay_*), macro clock gates (a clock gate whose
 #                  gated clock reaches a macro clock pin, through clock
 #                  buffers if any), register clock gates (the other clock
@@ -228,6 +229,7 @@ proc clock_class {inst} {
     sram_clkbuf_*    "SRAM branch"
     sram_clk_delay_* "SRAM branch"
     sram_clk_trim_*  "SRAM branch"
+    sram_clk_tap_*   "SRAM branch"
     cfg_clk_delay_*  "cfg_clk delay"
     clkbuf_*         "tree buffers"
     delaybuf_*       "tree buffers"
