@@ -187,9 +187,14 @@ global_route: cts
 	$(call stage,global_route,$(GLOBAL_ROUTE_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) do-5_1_grt)
 
+# Detailed routing starts with a via keep-out along the notch
+# (flow/iwb/route/via_keepout.tcl).
+ROUTE_INPUTS = $(STAMPS)/global_route flow/iwb/route/via_keepout.tcl
+
 route: global_route
-	$(call stage,route,$(STAMPS)/global_route, \
+	$(call stage,route,$(ROUTE_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) \
+	    PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/iwb/route/via_keepout.tcl \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on the routed database: extraction of 5_3_fillcell.odb, repair

@@ -84,6 +84,17 @@ at the notch. A placement blockage over the notch keeps out the buffers that
 timing repair adds during global placement: without it, 17 to 32 of them were
 left in the notch, outside the rows, in earlier runs.
 
+The notch is an obstruction on every layer. Wires may run on the last track
+beside it, but a via there is too close: on the last M3 track before the
+notch's west edge, 27 nm from it, the M2 enclosure of VIA23 reaches 14 nm
+towards the edge and leaves 13 nm, where M2 needs 18 nm. Before detailed
+routing, ``flow/iwb/route/via_keepout.tcl`` puts an obstruction strip on each
+via layer from V2 to V6 along the notch's edges that face the core. A strip's
+width is the largest reach of that layer's vias past their cut across the
+edge, plus the metal's spacing: 23 nm on V2, 35 nm on V3 and V4, 43 nm on V5
+and V6 along the west edge. The strips stay in the database, so that a later
+route keeps them too.
+
 
 =======
 Regions
