@@ -179,7 +179,8 @@ cts: place
 # Routing, fill, final report and GDS
 # ----------------------------------------------------------------------------
 
-GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts flow/iwb/route/route.mk flow/iwb/route/global_route.tcl \
+  flow/iwb/route/notch_tracks.tcl
 FINAL_INPUTS = $(STAMPS)/eco flow/iwb/route/pre_final_report.tcl \
   flow/iwb/route/final_report.tcl flow/iwb/reports/clock_report.tcl
 
@@ -187,14 +188,9 @@ global_route: cts
 	$(call stage,global_route,$(GLOBAL_ROUTE_INPUTS), \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) do-5_1_grt)
 
-# Detailed routing starts with a via keep-out along the notch
-# (flow/iwb/route/via_keepout.tcl).
-ROUTE_INPUTS = $(STAMPS)/global_route flow/iwb/route/via_keepout.tcl
-
 route: global_route
-	$(call stage,route,$(ROUTE_INPUTS), \
+	$(call stage,route,$(STAMPS)/global_route, \
 	  $(ROUTE_MARGIN) $(ORFS) NUM_CORES=$(FLOW_THREADS) \
-	    PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/iwb/route/via_keepout.tcl \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on the routed database: extraction of 5_3_fillcell.odb, repair

@@ -84,16 +84,21 @@ at the notch. A placement blockage over the notch keeps out the buffers that
 timing repair adds during global placement: without it, 17 to 32 of them were
 left in the notch, outside the rows, in earlier runs.
 
-The notch is an obstruction on every layer. Wires may run on the last track
-beside it, but a via there is too close: on the last M3 track before the
-notch's west edge, 27 nm from it, the M2 enclosure of VIA23 reaches 14 nm
-towards the edge and leaves 13 nm, where M2 needs 18 nm. Before detailed
-routing, ``flow/iwb/route/via_keepout.tcl`` puts an obstruction strip on each
-via layer from V2 to V6 along the notch's edges that face the core. A strip's
-width is the largest reach of that layer's vias past their cut across the
-edge, plus the metal's spacing: 23 nm on V2, 35 nm on V3 and V4, 43 nm on V5
-and V6 along the west edge. The strips stay in the database, so that a later
-route keeps them too.
+The notch is an obstruction on every layer. A track that runs along a
+notch edge closer to it than a via's reach can carry a wire but no via: on
+the last M3 track before the notch's west edge, 27 nm from it, the M2
+enclosure of VIA23 reaches 14 nm towards the edge and leaves 13 nm, where
+M2 needs 18 nm. The global router counts such a track as the capacity of the
+gcell column that the edge cuts (48 nm of a 570 nm column) and can give it a
+net's vertical run, for which the detailed router then has no legal via.
+Before global routing, ``flow/iwb/route/notch_tracks.tcl`` puts an
+obstruction on every such track of the signal layers, from one spacing past
+the nearest kept track's wire to the notch. A track is blocked when it lies
+closer to the edge than the largest half extent of a via's metal across the
+edge plus that metal's spacing, over the vias with a shape on its layer
+(44 nm on M3, 55 nm on M5, 67 nm on M7 along the west edge, 47 nm on M4
+along the south edge): one track on each of M3, M5 and M7 along the west
+edge and one M4 track along the south edge.
 
 
 =======
