@@ -156,7 +156,12 @@ spread, and they stay after the tree, where the minimum delays return to
   49.3 ps).
 * 5,367 hold cells against about 1,000 budgeted (2,805 on afe2576). No
   step takes out the port paths' cells that the tree's real spread does
-  not need.
+  not need. A probe on the final database at FF (OpenSTA with its SPEF
+  and 6_final.sdc; for each of the 655 input ports with hold cells, the
+  worst hold path from the port, its hold cells' delays taken out largest
+  first while the slack stays at 5 ps or more) counts 1,162 of the 3,365
+  cells on those paths as not needed. It is an estimate from one path per
+  port, and the script is not in the tree.
 * The ECO stage's incremental detailed route still stops at DRT-1231 on
   the database of 521b158 (section 1); this run did not need it.
 
