@@ -358,7 +358,11 @@ these paths will need and placement times their setup with them. Hold
 repair covers it one cell at a time with a single cell type, ``HB1xp67`` at
 placement and after the tree and ``BUFx2`` at the global route; on the
 global route of 27063d4, with ``HB4xp67`` after the tree, that made 1,377
-cells on 630 ports, two to four on most.
+cells on 630 ports, two to four on most. With the -55 ps delays, the global
+route of 879c267 has 3,345 port cells on 655 ports, six on 406 of them. A
+probe of the ports' worst hold paths at FF on its final database finds about
+1,162 of them not needed once the tree is built, and no step of the flow
+takes them out (runs/route_879c267.rst).
 
 A trial that sizes each port's delay at the clock tree stage (a delay cell
 in place of the port buffer where all its loads need delay, the smallest
